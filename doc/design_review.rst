@@ -128,3 +128,23 @@ Second round
      - serious
      - After every ``rst_n`` the block first sends one beat with TLAST and bin number 63; the receiver discards the packet it ends.
      - bench ``resets`` (``rst_n`` in the middle of a readout packet)
+
+Changes after layout
+--------------------
+
+Each row is a fault that a layout run showed in the plan, with the change that followed. The change is checked against the same floorplan budgets as the plan (area of the channels and of the south region, pin edges, clock entry).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Channel B (245,000 um2, room for about 152,000 um2 of cells at the placement density of 0.62) held lanes 2 and 3 (46,900 um2 each as synthesized, before scan flops and hold cells) and the readout's row buffer (about 30,000 um2 of its registers were placed there). Half of lane 3's registers went south of lane 3's row, and its SRAM data pins on the north edge were driven around the row (1.70 ns of slew against 0.595 ns, run route-4).
+     - serious
+     - Lane 3 is placed in R0 with its pins facing the south region, and its logic takes the band of the south region along its row. Channel B keeps lane 2 and the row buffer. The south region (1.49 mm2) then holds about 0.42 mm2 of cells as synthesized.
+     - ``check-floorplan`` (orientation of every macro); run route-5

@@ -247,8 +247,9 @@ Floorplan
 Utilization is standard-cell plus macro area over core area. The eight macros take 1.617 mm2 (4 x 1,201.1 um x 336.46 um). The plan expects about 0.60 mm2 of cells after synthesis with scan flops and 0.65 mm2 once ties, buffers and the tree are placed. At 53% this gives a core of about 4.2 mm2. We use a core 1.6 times as high as it is wide, near 1,620 um x 2,590 um. The outline is fixed at RTL freeze from the measured area.
 
 - The macros form a stack in the north of the core, one lane a row, with the 1024x32 macro west of the 1024x64 macro (1,201.1 um a row). Their pins lie on one long edge, the south edge in orientation R0.
-- From north to south: lane 0 (R0, pins facing south), channel A, lane 1 (MX, pins facing north), lane 2 (R0) back to back with lane 1, channel B, lane 3 (MX). Channels are about 150 um high, so the stack is 4 x 336.46 + 2 x 150 = 1,646 um high. The stack is centered, which leaves corridors of about 209 um to the west and the east. Rows snap to the 3.78 um row pitch, so the placed design has channels of 147.4 um (A) and 151.2 um (B) and corridors of 204.5 um and 204.8 um (run place-7).
-- Each lane's capture, forwarding and adder logic sits in its channel along its own pin edge, the sum bits under the 1024x32 macro and the square bits under the 1024x64 macro.
+- From north to south: lane 0 (R0, pins facing south), channel A, lane 1 (MX, pins facing north), lane 2 (R0) back to back with lane 1, channel B, lane 3 (R0, pins facing the south region). Channels are about 150 um high, so the stack is 4 x 336.46 + 2 x 150 = 1,646 um high. The stack is centered, which leaves corridors of about 209 um to the west and the east. Rows snap to the 3.78 um row pitch, so the placed design has channels of 147.4 um (A) and 151.2 um (B) and corridors of 204.5 um and 204.8 um (run place-7).
+- Each lane's capture, forwarding and adder logic sits along its own pin edge, the sum bits under the 1024x32 macro and the square bits under the 1024x64 macro. Lanes 0 and 1 share channel A. Lane 2 has channel B, which it shares with the readout's row buffer, and lane 3 uses the band of the south region along its row.
+- Lane 3 faces south because channel B cannot hold two lanes beside the row buffer, which the placer draws there since it registers the read data of all four lanes. With lane 3 mirrored to face channel B (runs place-2 to route-4), about half of lane 3's registers went south of its row, and the wires to its data pins ran around the row (slew of 1.70 ns against the macros' 0.595 ns limit, run route-4).
 - The south region (about 940 um high) holds ``delay_correction``, ``shot_matcher`` and ``bin_statistics`` in the center, ``apb_interface`` and ``register_file`` in the southwest, and ``readout_sequencer`` in the southeast.
 - Pins: ``spec_*`` on the west edge beside the corridor, between channels A and B; ``meta_*`` on the west edge of the south region; ``readout_*`` on the east edge of the south region; APB, clocks and resets on the south edge within 500 um of the southwest corner; test ports on the south edge further east.
 - Samples travel from the spectrum input register through the west corridor into the channels. Readout data leaves the channels through the east corridor.

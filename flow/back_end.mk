@@ -9,6 +9,7 @@ export CLOCK_ROUTING_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 
 # GLOBAL ROUTING
 export PRE_GLOBAL_ROUTE_TCL = flow/hooks/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/hooks/sram_inputs.tcl
 
 # FINISHING
 export SKIP_REPORT_METRICS = 1

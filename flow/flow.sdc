@@ -7,3 +7,7 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 # exist only in this file, since both modes hold the two ports constant, and
 # their setup is not repaired.
 set_false_path -setup -from [get_ports {scan_en test_mode}] -to [get_clocks pclk]
+
+# Repair keeps every net well inside the cells' own slew limit of 2.5 ns at the slow
+# corner, since a long net extracts up to 40% slower than the flow estimates it.
+set_max_transition 1.2 [current_design]

@@ -88,8 +88,9 @@ if {$utilization < 50.0 || $utilization > 60.0} {
 
 # MACRO STACK
 # Lane 0 in the north to lane 3 in the south, the 1024x32 macro west of the 1024x64
-# macro in each row, pins facing the channels.
-set orientation {0 R0 1 MX 2 R0 3 MX}
+# macro in each row, pins facing channel A (lanes 0 and 1), channel B (lane 2) and
+# the south region (lane 3).
+set orientation {0 R0 1 MX 2 R0 3 R0}
 set masters {sum RM_IHPSG13_1P_1024x32_c2_bm_bist square RM_IHPSG13_1P_1024x64_c2_bm_bist}
 set grid [$tech getManufacturingGrid]
 foreach inst $macros {

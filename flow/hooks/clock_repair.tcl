@@ -57,7 +57,7 @@ foreach name $::sram_clocks {
 
 # LANE CLOCK TRUNK
 # The lanes' clock gates are fed by a trunk of our own, from the clock port up
-# the west corridor to channel B and on to channel A, with a buffer every 450 um
+# the west corridor past lane 3's pin edge to channel B and on to channel A, with a buffer every 450 um
 # at most. The tree builder feeds them from the middle of the macro stack, and
 # its wires to the channels detour around the macro rows.
 source flow/hooks/stack.tcl
@@ -68,7 +68,7 @@ set trunk_x [expr {($core_x0 + [stack::sum_x [dict get [stack::rows] 0]]) / 2}]
 set trunk_net [[$block findBTerm clk] getNet]
 set y $core_y0
 set index 0
-foreach {channel lanes} {channel_b {2 3} channel_a {0 1}} {
+foreach {channel lanes} {lane_3 3 channel_b 2 channel_a {0 1}} {
   lassign [dict get $regions $channel] bottom top
   set tap_y [expr {($bottom + $top) / 2}]
   set steps [expr {int(ceil(($tap_y - $y) / 450.0))}]
@@ -181,6 +181,39 @@ source flow/hooks/fastroute.tcl
 global_route -congestion_iterations 30
 estimate_parasitics -global_routing
 
+# FAR SINKS
+# A register placed far from the rest of its leaf, such as a lane's read_valid flop
+# beside the readout's row buffer, gets its clock over a long wire with a slow edge.
+# Each clock pin whose slew at the slow corner exceeds the limit below gets a buffer
+# of its own beside it, ahead of the skew step, which then balances it.
+set_propagated_clock [all_clocks]
+set far_sink_slew 0.18
+set far_master [[ord::get_db] findMaster sg13g2_buf_8]
+set far_sinks {}
+foreach pin [all_registers -clock_pins -clock clk] {
+  if {[get_property $pin slew_max] > $far_sink_slew} { lappend far_sinks [sta::sta_to_db_pin $pin] }
+}
+if {[llength $far_sinks]} {
+  global_route -start_incremental
+  set far_buffers 0
+  foreach iterm $far_sinks {
+    set name clock_far_buffer_[incr far_buffers]
+    set buffer [odb::dbInst_create $block $far_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}[[$iterm getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "[[$iterm getInst] getName] gets a clock buffer of its own"
+  }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 # SKEW
 # The tree builder pads the free registers and the shallow gated trees with
 # chains of delay buffers, which overshoot. Delay buffers are taken off the
@@ -189,7 +222,7 @@ estimate_parasitics -global_routing
 # skew window below the latest sink. Arrivals are the slow corner's late ones.
 set_propagated_clock [all_clocks]
 set insertion_target 2.7
-set skew_window 0.5
+set skew_window 0.4
 
 proc clk_arrivals {} {
   set found {}
@@ -236,7 +269,7 @@ for {set round 0} {$round < 12} {incr round} {
 
 set skew_master [[ord::get_db] findMaster sg13g2_buf_2]
 set skew_buffers 0
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
   set arrivals [clk_arrivals]
   set floor [expr {[lindex $arrivals end 0] - $skew_window}]
   set early {}

@@ -8,7 +8,7 @@ set clock_buffers [lsearch -all -inline -glob $::env(CLOCK_CELLS) sg13g2_buf_*]
 # near their enable logic, which can be across a macro row from the lane's
 # registers, and a clock routed around a row arrives about 1 ns late.
 set regions [stack::regions]
-set channel_of {0 channel_a 1 channel_a 2 channel_b 3 channel_b}
+set channel_of {0 channel_a 1 channel_a 2 channel_b 3 lane_3}
 foreach macro [stack::macros] {
   lassign $macro inst lane kind
   if {$kind ne "sum"} continue

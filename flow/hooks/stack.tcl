@@ -1,11 +1,13 @@
 # MACRO STACK
 # From north to south: lane 0, channel A, lanes 1 and 2 back to back, channel B, lane 3.
 # Each lane is one row, its 1024x32 macro west of its 1024x64 macro. The macros' pins
-# are on their south edge in R0, so lanes 1 and 3 are mirrored (MX) to face their channels.
+# are on their south edge in R0, so lane 1 is mirrored (MX) to face channel A. Lane 3
+# faces the south region, since channel B cannot hold two lanes beside the readout's
+# row buffer.
 namespace eval stack {
   variable sum_master RM_IHPSG13_1P_1024x32_c2_bm_bist
   variable square_master RM_IHPSG13_1P_1024x64_c2_bm_bist
-  variable orientation {0 R0 1 MX 2 R0 3 MX}
+  variable orientation {0 R0 1 MX 2 R0 3 R0}
   variable channel_height 150.0   ;# room for capture, forwarding and hold cells of two lanes
   variable back_gap 3.78          ;# lanes 1 and 2, non-pin edges facing
   variable row_gap 9.6            ;# between the two macros of a lane
@@ -76,8 +78,8 @@ namespace eval stack {
     return [expr {[lindex $row 0] + $sum_width + $row_gap}]
   }
 
-  # Vertical spans in microns: north of lane 0, channels A and B, the corridor beside lanes 1 and 2,
-  # and the south region below lane 3.
+  # Vertical spans in microns: channels A and B, the corridor beside lanes 1 and 2, the south
+  # region below lane 3, and the band of the south region along lane 3's pin edge.
   proc regions {} {
     lassign [master_size $stack::sum_master] width height
     set rows [rows]
@@ -88,6 +90,7 @@ namespace eval stack {
     dict set top channel_b [list [expr {$bottom(3) + $height}] $bottom(2)]
     dict set top middle [list $bottom(2) [expr {$bottom(1) + $height}]]
     dict set top south [list $core_y0 $bottom(3)]
+    dict set top lane_3 [list [expr {$bottom(3) - $stack::channel_height}] $bottom(3)]
     return $top
   }
 
