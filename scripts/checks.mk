@@ -15,10 +15,12 @@ OWN_SRAM_MODELS = $(foreach macro,RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P
   $(OWN_KIT)/libs.ref/sg13g2_sram/verilog/$(macro).v)
 
 .PHONY: own-checks own-bad own-scan-shift own-scan-shift-bad own-four-state own-four-state-bad \
-  own-clock-tree own-clock-tree-bad own-no-topmetal2 own-no-topmetal2-bad own-current-density own-current-density-bad
+  own-clock-tree own-clock-tree-bad own-no-topmetal2 own-no-topmetal2-bad own-current-density own-current-density-bad \
+  own-flow-results own-flow-results-bad layer-rc
 
-own-checks: own-scan-shift own-four-state own-clock-tree own-no-topmetal2 own-current-density
-own-bad: own-scan-shift-bad own-four-state-bad own-clock-tree-bad own-no-topmetal2-bad own-current-density-bad
+own-checks: own-scan-shift own-four-state own-clock-tree own-no-topmetal2 own-current-density own-flow-results
+own-bad: own-scan-shift-bad own-four-state-bad own-clock-tree-bad own-no-topmetal2-bad own-current-density-bad \
+  own-flow-results-bad
 
 # An own-NAME-bad target runs its check on a known fault from tests/cases. It passes
 # only when the check fails and prints each line of the expected file.
@@ -117,3 +119,40 @@ own-clock-tree:
 own-clock-tree-bad:
 	$(call own_expect_failure,clock_tree_bad,tests/cases/own_clock_tree_bad.expected,\
 	  CLOCK_MODES=func CLOCK_CORNERS=slow $(OWN_CLOCK_TREE) $(PLACED) $(OWN_BUILD)/clock_tree_bad)
+
+# FLOW RESULTS
+# The flow's global-route estimate against the sign-off extraction, both timed with
+# the functional constraints at the slow corner, and the layer table on the routed wires.
+OWN_TECH ?= build/flow/tech
+GLOBAL_ROUTED_ODB ?= $(OWN_RESULTS)/5_1_grt.odb
+FINAL_DEF ?= $(OWN_RESULTS)/6_final.def
+OWN_DUMP = $(OWN_BUILD)/flow_results
+OWN_FLOW_RESULTS = python3 scripts/own_flow_results.py --layer-rc flow/tech/layer_rc.tsv \
+  --margin $$(sed -n "s/^export GRT_SETUP_MARGIN = //p" flow/config.mk)
+
+$(OWN_DUMP)/global_route/endpoints.tsv: $(GLOBAL_ROUTED_ODB)
+	mkdir -p $(@D)
+	ODB=$< SDC=constraints/func.sdc TECH_DIR=$(OWN_TECH) OUT=$(@D) $(OWN_OPENROAD) flow/parasitics_dump.tcl
+
+$(OWN_DUMP)/extracted/endpoints.tsv: $(FINAL_ODB) $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+	mkdir -p $(@D)
+	ODB=$< SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SDC=constraints/func.sdc TECH_DIR=$(OWN_TECH) \
+	  OUT=$(@D) $(OWN_OPENROAD) flow/parasitics_dump.tcl
+
+own-flow-results: $(OWN_DUMP)/global_route/endpoints.tsv $(OWN_DUMP)/extracted/endpoints.tsv
+	$(OWN_FLOW_RESULTS) --global-route $(OWN_DUMP)/global_route --extracted $(OWN_DUMP)/extracted --def $(FINAL_DEF)
+
+own-flow-results-bad:
+	$(call own_expect_failure,flow_results_bad,tests/cases/own_flow_results_bad.expected,\
+	  $(OWN_FLOW_RESULTS) --global-route tests/cases/own_flow_results_bad/global_route \
+	  --extracted tests/cases/own_flow_results_bad/extracted --def tests/cases/own_flow_results_bad/routed.def)
+
+# LAYER TABLE
+# Refits flow/tech/layer_rc.tsv to a routed run's sign-off extraction. Run by hand
+# after a routed run, with LAYER_RC_RUN naming it; the flow then rebuilds from synthesis.
+LAYER_RC_RUN ?= unnamed
+layer-rc: $(OWN_DUMP)/extracted/endpoints.tsv
+	python3 flow/tech/fit_layer_rc.py $(FINAL_DEF) $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	  $(OWN_DUMP)/extracted/nets.tsv Via1=20,Via2=20,Via3=20,Via4=20 flow/tech/layer_rc.tsv $(LAYER_RC_RUN) \
+	  > $(OWN_BUILD)/layer_rc.tsv
+	mv $(OWN_BUILD)/layer_rc.tsv flow/tech/layer_rc.tsv

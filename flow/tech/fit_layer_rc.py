@@ -1,6 +1,10 @@
 #!/usr/bin/env python3
-# Usage: fit_layer_rc.py ROUTED.def EXTRACTED.spef Via1=20,Via2=20,Via3=20,Via4=20
-# The last argument gives the resistance of one cut as the extraction used it.
+# Usage: fit_layer_rc.py ROUTED.def EXTRACTED.spef NETS.tsv Via1=20,Via2=20,Via3=20,Via4=20 BASE.tsv RUN
+# NETS.tsv is flow/parasitics_dump.tcl's net table on the same SPEF, which gives each
+# net's pin capacitance. The via argument is the resistance of one cut as extracted.
+# Writes the new table to standard output. Rows of BASE.tsv that the run cannot fit
+# (vias, and layers without routing) are kept.
+import csv
 import re
 import sys
 
@@ -47,8 +51,8 @@ def read_def(path):
     return nets
 
 
-def read_spef(path):
-    """Total capacitance in pF and summed resistance in ohms of each net."""
+def read_spef_resistance(path):
+    """Summed resistance in ohms of each net."""
     names = {}
     totals = {}
     with open(path) as handle:
@@ -59,16 +63,15 @@ def read_spef(path):
                 mode = "map"
                 continue
             if line.startswith("*D_NET"):
-                _, key, cap = line.split()
-                net = names.get(key, key).replace("\\", "")
-                totals[net] = [float(cap), 0.0]
+                net = names.get(line.split()[1], line.split()[1]).replace("\\", "")
+                totals[net] = 0.0
                 mode = None
                 continue
             if line.startswith("*RES"):
                 mode = "res"
                 continue
             if line.startswith("*END") or line.startswith("*CAP") or line.startswith("*CONN"):
-                mode = None if not line.startswith("*NAME_MAP") else mode
+                mode = None
                 continue
             if mode == "map":
                 parts = line.split()
@@ -79,42 +82,58 @@ def read_spef(path):
             elif mode == "res" and net:
                 parts = line.split()
                 if len(parts) == 4:
-                    totals[net][1] += float(parts[3])
+                    totals[net] += float(parts[3])
     return totals
 
 
+def read_nets(path):
+    """Pin and wire capacitance in pF of each net, from parasitics_dump.tcl."""
+    found = {}
+    with open(path) as handle:
+        for row in csv.DictReader(handle, delimiter="\t"):
+            found[row["net"].replace("\\", "")] = (float(row["pin_pf"]) * 1e12, float(row["wire_pf"]) * 1e12)
+    return found
+
+
 def main():
-    def_path, spef_path, via_text = sys.argv[1:4]
+    def_path, spef_path, nets_path, via_text, base_path, run = sys.argv[1:7]
     via_ohms = {name: float(value) for name, value in (item.split("=") for item in via_text.split(","))}
     routed = read_def(def_path)
-    extracted = read_spef(spef_path)
-    rows = []
-    for name, (lengths, vias) in routed.items():
-        if name not in extracted or sum(lengths.values()) < 5.0:
-            continue
-        cap, res = extracted[name]
-        via_res = sum(vias[via] * via_ohms.get(via, 0.0) for via in vias)
-        rows.append(([lengths[layer] for layer in LAYERS], cap, res - via_res))
-    lengths = numpy.array([row[0] for row in rows])
-    caps = numpy.array([row[1] for row in rows])
-    resistances = numpy.array([row[2] for row in rows])
+    resistance = read_spef_resistance(spef_path)
+    extracted = read_nets(nets_path)
+    names = [name for name, (lengths, _) in routed.items()
+             if name in extracted and name in resistance and sum(lengths.values()) > 0.0]
+    lengths = numpy.array([[routed[name][0][layer] for layer in LAYERS] for name in names])
+    vias = numpy.array([[routed[name][1][via] * via_ohms.get(via, 0.0) for via in VIAS] for name in names])
+    pins = numpy.array([extracted[name][0] for name in names])
+    totals = pins + numpy.array([extracted[name][1] for name in names])
 
-    # Relative least squares, so that short nets count as much as long ones.
-    weights = 1.0 / caps
-    cap_fit = numpy.linalg.lstsq(lengths * weights[:, None], caps * weights, rcond=None)[0]
-    weights = 1.0 / numpy.maximum(resistances, 1.0)
-    res_fit = numpy.linalg.lstsq(lengths * weights[:, None], resistances * weights, rcond=None)[0]
+    # Relative least squares on the total capacitance, so that short nets count as much as long ones.
+    cap_fit = numpy.linalg.lstsq(lengths / totals[:, None], (totals - pins) / totals, rcond=None)[0]
+    cap_fit = numpy.maximum(cap_fit, 0.0)
+    wire_resistance = numpy.array([resistance[name] for name in names]) - vias.sum(axis=1)
+    weights = 1.0 / numpy.maximum(wire_resistance, 1.0)
+    res_fit = numpy.linalg.lstsq(lengths * weights[:, None], wire_resistance * weights, rcond=None)[0]
 
-    predicted = lengths @ cap_fit
-    error = numpy.abs(predicted - caps) / caps
-    print(f"nets {len(rows)}, total capacitance within 10% for {100.0 * numpy.mean(error <= 0.1):.1f}%")
-    print(f"median error {100.0 * numpy.median(error):.1f}%, 90th percentile {100.0 * numpy.percentile(error, 90):.1f}%")
+    error = numpy.abs(pins + lengths @ cap_fit - totals) / totals
     used = lengths.sum(axis=0)
-    for layer, res, cap, length in zip(LAYERS, res_fit, cap_fit, used):
-        print(f"layer\t{layer}\t{res / 1000.0:.5e}\t{cap:.5e}\t# {length / 1000.0:.0f} mm routed")
     share = used / used.sum()
-    print(f"wire\tsignal\t{share @ res_fit / 1000.0:.5e}\t{share @ cap_fit:.5e}")
-
+    fitted = {layer: (res / 1000.0, cap) for layer, res, cap, length in zip(LAYERS, res_fit, cap_fit, used) if length > 0.0}
+    wire = (share @ numpy.maximum(res_fit, 0.0) / 1000.0, share @ cap_fit)
+    print(f"# Generated by flow/tech/fit_layer_rc.py from the OpenRCX extraction of run {run}: {len(names)} nets,")
+    print(f"# total capacitance within 10% for {100.0 * numpy.mean(error <= 0.1):.1f}%, median error "
+          f"{100.0 * numpy.median(error):.1f}%. Resistance in kohm, capacitance in pF, per micron.")
+    with open(base_path) as handle:
+        print(handle.readline().rstrip("\n"))
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            kind, name, resistance, capacitance = line.rstrip("\n").split("\t")
+            if kind == "layer" and name in fitted:
+                resistance, capacitance = (f"{value:.5e}" for value in fitted[name])
+            elif kind == "wire":
+                resistance, capacitance = (f"{value:.5e}" for value in wire)
+            print("\t".join([kind, name, resistance, capacitance]))
 
 if __name__ == "__main__":
     main()

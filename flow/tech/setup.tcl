@@ -9,9 +9,13 @@ proc fail {message} {
 proc read_table {path} {
   set rows {}
   set handle [open $path]
-  gets $handle
+  set header 1
   while {[gets $handle line] >= 0} {
-    if {[string trim $line] eq ""} continue
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+    if {$header} {
+      set header 0
+      continue
+    }
     lappend rows [split $line "\t"]
   }
   close $handle

@@ -1,0 +1,119 @@
+#!/usr/bin/env python3
+"""Flow results of a routed run against its sign-off extraction at the slow corner."""
+import argparse
+import csv
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "tech"))
+import fit_layer_rc  # noqa: E402
+
+
+def read_table(path, key):
+    with open(path) as handle:
+        rows = list(csv.DictReader(handle, delimiter="\t"))
+    if not rows:
+        raise SystemExit(f"FAIL {path} holds no rows")
+    return {row[key].replace("\\", ""): row for row in rows}
+
+
+def read_layer_capacitance(path):
+    found = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) == 4 and fields[0] == "layer":
+                found[fields[1]] = float(fields[3])
+    missing = [layer for layer in fit_layer_rc.LAYERS if layer not in found]
+    if missing:
+        raise SystemExit(f"FAIL {path} gives no capacitance for {', '.join(missing)}")
+    return found
+
+
+def total_pf(row):
+    return (float(row["pin_pf"]) + float(row["wire_pf"])) * 1e12
+
+
+def share_within(pairs, tolerance):
+    inside = sum(1 for estimate, extracted in pairs if abs(estimate - extracted) <= tolerance * extracted)
+    return 100.0 * inside / len(pairs)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--global-route", required=True, help="parasitics_dump.tcl output on the global routes")
+    parser.add_argument("--extracted", required=True, help="parasitics_dump.tcl output on the sign-off SPEF")
+    parser.add_argument("--def", dest="def_path", required=True, help="the routed DEF")
+    parser.add_argument("--layer-rc", required=True)
+    parser.add_argument("--margin", type=float, required=True, help="setup margin of the global-route repair, ns")
+    parser.add_argument("--share-target", type=float, default=90.0)
+    parser.add_argument("--move-target", type=float, default=0.3)
+    args = parser.parse_args()
+
+    failures = []
+    extracted_nets = read_table(os.path.join(args.extracted, "nets.tsv"), "net")
+    estimated_nets = read_table(os.path.join(args.global_route, "nets.tsv"), "net")
+    extracted_ends = read_table(os.path.join(args.extracted, "endpoints.tsv"), "endpoint")
+    estimated_ends = read_table(os.path.join(args.global_route, "endpoints.tsv"), "endpoint")
+
+    # TABLE ON THE ROUTED WIRES
+    capacitance = read_layer_capacitance(args.layer_rc)
+    routed = fit_layer_rc.read_def(args.def_path)
+    pairs = []
+    for name, (lengths, _) in routed.items():
+        if name not in extracted_nets or sum(lengths.values()) <= 0.0:
+            continue
+        row = extracted_nets[name]
+        estimate = float(row["pin_pf"]) * 1e12 + sum(lengths[layer] * capacitance[layer] for layer in lengths)
+        pairs.append((estimate, total_pf(row)))
+    if not pairs:
+        raise SystemExit("FAIL no routed signal net of the DEF is in the extracted net table")
+    routed_share = share_within(pairs, 0.1)
+    print(f"table on routed wires: total capacitance within 10% of extraction for {routed_share:.1f}% "
+          f"of {len(pairs)} signal nets (target {args.share_target:.0f}%)")
+    if routed_share < args.share_target:
+        failures.append(f"the layer table predicts {routed_share:.1f}% of nets within 10%, "
+                        f"under {args.share_target:.0f}%")
+
+    # GLOBAL-ROUTE ESTIMATE
+    common = [name for name in estimated_nets if name in extracted_nets]
+    pairs = [(total_pf(estimated_nets[name]), total_pf(extracted_nets[name])) for name in common]
+    print(f"global-route estimate: total capacitance within 10% of extraction for "
+          f"{share_within(pairs, 0.1):.1f}% of {len(pairs)} nets (reported, no target)")
+
+    # WORST HUNDRED SETUP ENDPOINTS
+    worst = sorted(extracted_ends, key=lambda name: float(extracted_ends[name]["slack_ns"]))[:100]
+    moves = []
+    for name in worst:
+        if name not in estimated_ends:
+            failures.append(f"{name} is among the worst hundred at sign-off but has no slack at global routing")
+            continue
+        moves.append((float(extracted_ends[name]["slack_ns"]) - float(estimated_ends[name]["slack_ns"]), name))
+    if moves:
+        move, name = max(moves, key=lambda item: abs(item[0]))
+        print(f"worst {len(worst)} setup endpoints: largest move {move:+.3f} ns from global routing to "
+              f"sign-off, at {name} (target {args.move_target:.2f} ns)")
+        if abs(move) > args.move_target:
+            failures.append(f"slack of {name} moves {move:+.3f} ns, more than {args.move_target:.2f} ns")
+
+    # MARGINS
+    met = [name for name in estimated_ends if float(estimated_ends[name]["slack_ns"]) >= args.margin]
+    judged = [name for name in met if name in extracted_ends]
+    missed = sorted((float(extracted_ends[name]["slack_ns"]), name) for name in judged
+                    if float(extracted_ends[name]["slack_ns"]) < 0.0)
+    under = len(estimated_ends) - len(met)
+    print(f"global-route margin {args.margin:.2f} ns: {len(met)} listed endpoints met it and {under} did not; "
+          f"{len(missed)} of those that met it fail at sign-off")
+    for slack, name in missed[:10]:
+        print(f"  {name}: {float(estimated_ends[name]['slack_ns']):+.3f} ns at global routing, "
+              f"{slack:+.3f} ns at sign-off")
+        failures.append(f"{name} met the margin at global routing and fails at sign-off by {slack:.3f} ns")
+
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print("PASS" if not failures else f"FAIL {len(failures)} flow results missed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
