@@ -1,45 +1,81 @@
-# SRAM INPUT SLEW
-# The repair leaves some SRAM data pins over the macros' slew limit of 0.595 ns at
-# the slow corner. Their drivers are small gates near the pin (nor2 with a slow
-# rising output), and the repair neither sizes them up nor buffers a net that short.
-# Each such pin gets a buffer of its own beside it.
+# SRAM PINS
+# Three kinds of SRAM pin miss at sign-off after the stock repair, each by what the
+# extraction adds to the global-route estimate:
+# - data inputs over the macros' slew limit of 0.595 ns at the slow corner, driven by
+#   small gates near the pin (nor2 with a slow rising output), which the repair
+#   neither sizes up nor buffers, since the net is short;
+# - data inputs whose hold slack at the fast corner lost up to 0.15 ns (route-6);
+# - outputs, whose load limit of 64 fF leaves little room for a long net.
+# Each such pin gets a cell of its own beside it: a buffer for slew and load, a delay
+# cell for hold. The SRAM paths have about 7 ns of setup slack.
 set block [ord::get_db_block]
+set slow [sta::find_scene slow]
 set slew_target [expr {0.5952 * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
+set hold_target 0.25
+set load_target 38e-15
+
+# DESIGN RULES AGAIN
+# The stock order repairs design rules ahead of timing, and timing repair can
+# leave a net over its load limit. A last pass catches those.
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
 estimate_parasitics -global_routing
 
-set slow_pins {}
+# PINS
+set additions {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    if {[get_property $pin slew_max] <= $slew_target} continue
-    puts [format "%s at %.3f ns gets a buffer" [get_full_name $pin] [get_property $pin slew_max]]
-    lassign [$iterm getAvgXY] found x y
-    lappend slow_pins [list $iterm $x $y]
+    if {[$iterm isInputSignal]} {
+      if {[get_property $pin slack_min] < $hold_target} {
+        lappend additions [list $iterm sg13g2_dlygate4sd3_1 input]
+        puts [format "%s: hold slack %.3f ns" [get_full_name $pin] [get_property $pin slack_min]]
+      } elseif {[get_property $pin slew_max] > $slew_target} {
+        lappend additions [list $iterm sg13g2_buf_4 input]
+        puts [format "%s: slew %.3f ns" [get_full_name $pin] [get_property $pin slew_max]]
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      set load [[sta::find_net [get_full_name [get_nets -of_objects $pin]]] capacitance $slow max]
+      if {$load > $load_target} {
+        lappend additions [list $iterm sg13g2_buf_4 output]
+        puts [format "%s: load %.1f fF" [get_full_name $pin] [expr {$load * 1e15}]]
+      }
+    }
   }
 }
 
-if {[llength $slow_pins]} {
-  global_route -start_incremental
-  set index 0
-  set master [[ord::get_db] findMaster sg13g2_buf_4]
-  foreach row $slow_pins {
-    lassign $row iterm x y
-    set name sram_input_buffer_[incr index]
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    [$buffer findITerm A] connect [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $net
-    [$buffer findITerm X] connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+# CELLS
+global_route -start_incremental
+set index 0
+foreach addition $additions {
+  lassign $addition iterm master_name direction
+  set name sram_pin_cell_[incr index]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set stub [odb::dbNet_create $block ${name}_net]
+  set net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $stub
+  if {$direction eq "input"} {
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $stub
+  } else {
+    [$cell findITerm A] connect $stub
+    [$cell findITerm X] connect $net
   }
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
+  lassign [$iterm getAvgXY] found x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
 }
-puts "[llength $slow_pins] SRAM inputs over [format %.3f $slew_target] ns buffered"
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts "[llength $additions] SRAM pins given a cell of their own"
+report_worst_slack -max
+report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
