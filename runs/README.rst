@@ -155,6 +155,26 @@ route.
      - 
      - 
      - 
+   * - `route-5 <route-5.rst>`_
+     - 47704e0, four skew rounds
+     - sign-off without bench, mutants, coverage (FAIL)
+     - +0.428
+     - 0
+     - -0.010
+     - 0
+     - 0
+     - 0.749
+     - 56.4%
+   * - `route-6 <route-6.rst>`_
+     - 47704e0
+     - sign-off without bench, mutants, coverage (FAIL)
+     - +0.428
+     - 0
+     - -0.031
+     - 0
+     - 0
+     - 0.750
+     - 56.4%
 
 The runs in short:
 
@@ -186,3 +206,10 @@ The runs in short:
   the flow of route-3. The update path still sets the worst slack before repair.
 - route-4 builds the same RTL as grt-4 from its placement to the GDS in the CI build folder and runs only the timing,
   clock and electrical checks of sign-off. Setup misses by 46 ps on 4 endpoints, and hold is met.
+- route-5 turns lane 3 to face the south region, buffers slow SRAM inputs after global routing, repairs every net
+  to 1.2 ns of slew and uses a layer table refitted to route-4's total net capacitance. It ran from the floorplan
+  with the RTL of b2f0106 and the flow of 47704e0, except that its skew step had four rounds. Setup, slew, load and
+  clock-pin slew pass at sign-off, hold misses by 10 ps on SRAM data pins, and the clock skew is 0.70 ns.
+- route-6 gives the skew step eight rounds, from route-5's placement. Skew is 0.39 ns. Hold misses by 31 ps on
+  SRAM data pins, and two pins are over their load limit.
+
