@@ -258,12 +258,14 @@ Power: Metal1 rails are tied by via stacks to vertical TopMetal1 straps, which a
 
 Clock: ``clk`` enters at the southwest corner. The tree is a buffered trunk up the west corridor to the two channels and across the south region, with local clusters of at most eight, since the Liberty fanout limit of 8 binds clock nets too. Macro clock pins hang on the same branches as their capture registers. A clock gate drives a buffer, not eight flops directly.
 
-As built (run route-3), the lanes' clock gates sit at the west ends of their channels and are fed by a trunk of five ``sg13g2_buf_16`` up the west corridor. Each SRAM clock pin joins a leaf of its lane, on a leaf that clocks its capture registers where the fanout limit leaves room (all but lane 3 and the sum macro of lane 0). A skew step on global routes removes the tree builder's padding buffers and delays early leaves. The run gave 2.565 ns of insertion and 0.633 ns of skew at the slow corner, so the skew target is not met yet.
+As built (run route-7), the lanes' clock gates sit at the west ends of their channels, lane 3's at the west end of the band along its row, and are fed by a trunk of six ``sg13g2_buf_16`` up the west corridor. Each SRAM clock pin joins a leaf of its lane, on a leaf that clocks its capture registers where the fanout limit leaves room. A register whose clock pin sees more than 0.18 ns of slew at the slow corner on global routes, such as a lane's flop placed beside the readout's row buffer, gets a clock buffer beside it. A skew step on global routes then removes the tree builder's padding buffers and delays early leaves until every sink lies within 0.4 ns of the latest. The run gave 2.383 ns of insertion and 0.399 ns of skew at the slow corner (own check) and 86 ps of clock-pin slew at the typical corner (sign-off).
 
 Flow margins
 ~~~~~~~~~~~~
 
-Each stage repairs setup to a margin that covers what the later stages add: 0.6 ns at placement, 0.3 ns after the clock tree and 0.2 ns after global routing, with a hold margin of 0.1 ns and 20% on slew and capacitance. The per-layer resistance and capacitance table is fitted to the OpenRCX extraction of a routed run by ``flow/tech/fit_layer_rc.py``. On route-1 the fit predicts total net capacitance within 10% for only 37.7% of signal nets, against the nine in ten that the flow must reach, and route-3 lost 0.66 ns of setup between global routing and sign-off. Both flow results are therefore open.
+Each stage repairs setup to a margin that covers what the later stages add: 0.6 ns at placement, 0.3 ns after the clock tree and 0.2 ns after global routing, with a hold margin of 0.1 ns and 20% on slew and capacitance. Every net is repaired to 1.2 ns of slew, well inside the cells' own 2.5 ns. After global routing, design rules are repaired once more, and every SRAM pin at risk gets a cell beside it: a delay cell on an input with less than 0.25 ns of hold slack at the fast corner, a buffer on an input over 80% of the 0.595 ns slew limit, and a buffer on an output whose net exceeds 38 fF of its 64 fF limit. The SRAM data pins lose up to 0.15 ns of hold slack from the global-route estimate to sign-off (run route-6).
+
+The per-layer resistance and capacitance table is fitted by ``flow/tech/fit_layer_rc.py`` to the total net capacitance of a routed run's OpenRCX extraction (``make layer-rc``). The table in use comes from route-4. On the routed wires of route-7 it predicts 84.1% of signal nets within 10%, against the nine in ten that the flow must reach, because nets over 300 um spread with their coupling. Global routing gives a net 1.46 times its extracted wire capacitance at the median, so slack grows from global routing to sign-off (by up to 0.611 ns over the worst hundred setup endpoints of route-7, against 0.3 ns), and no endpoint that met the global-route margin failed at sign-off.
 
 Budgets
 -------

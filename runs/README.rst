@@ -175,6 +175,16 @@ route.
      - 0
      - 0.750
      - 56.4%
+   * - `route-7 <route-7.rst>`_
+     - 6d8b28b
+     - sign-off timing only (PARTIAL)
+     - +0.430
+     - 0
+     - +0.071
+     - 0
+     - 
+     - 
+     - 
 
 The runs in short:
 
@@ -212,4 +222,5 @@ The runs in short:
   clock-pin slew pass at sign-off, hold misses by 10 ps on SRAM data pins, and the clock skew is 0.70 ns.
 - route-6 gives the skew step eight rounds, from route-5's placement. Skew is 0.39 ns. Hold misses by 31 ps on
   SRAM data pins, and two pins are over their load limit.
-
+- route-7 gives every SRAM pin at risk a cell beside it after global routing, from route-6's clock tree. Setup,
+  hold, slew, load and clock-pin slew pass at sign-off (only those checks ran), and so does the own clock check.
