@@ -60,17 +60,24 @@ def main():
     capacitance = read_layer_capacitance(args.layer_rc)
     routed = fit_layer_rc.read_def(args.def_path)
     pairs = []
+    long_pairs = []
     for name, (lengths, _) in routed.items():
         if name not in extracted_nets or sum(lengths.values()) <= 0.0:
             continue
         row = extracted_nets[name]
         estimate = float(row["pin_pf"]) * 1e12 + sum(lengths[layer] * capacitance[layer] for layer in lengths)
         pairs.append((estimate, total_pf(row)))
+        if sum(lengths.values()) > 300.0:
+            long_pairs.append((estimate, total_pf(row)))
     if not pairs:
         raise SystemExit("FAIL no routed signal net of the DEF is in the extracted net table")
     routed_share = share_within(pairs, 0.1)
     print(f"table on routed wires: total capacitance within 10% of extraction for {routed_share:.1f}% "
           f"of {len(pairs)} signal nets (target {args.share_target:.0f}%)")
+    if long_pairs:
+        bias = sorted((estimate - extracted) / extracted for estimate, extracted in long_pairs)[len(long_pairs) // 2]
+        print(f"  of which {len(long_pairs)} nets over 300 um: {share_within(long_pairs, 0.1):.1f}% within 10%, "
+              f"median error {100.0 * bias:+.1f}%")
     if routed_share < args.share_target:
         failures.append(f"the layer table predicts {routed_share:.1f}% of nets within 10%, "
                         f"under {args.share_target:.0f}%")
@@ -78,8 +85,11 @@ def main():
     # GLOBAL-ROUTE ESTIMATE
     common = [name for name in estimated_nets if name in extracted_nets]
     pairs = [(total_pf(estimated_nets[name]), total_pf(extracted_nets[name])) for name in common]
+    ratios = sorted(float(estimated_nets[name]["wire_pf"]) / float(extracted_nets[name]["wire_pf"])
+                    for name in common if float(extracted_nets[name]["wire_pf"]) > 0.0)
     print(f"global-route estimate: total capacitance within 10% of extraction for "
-          f"{share_within(pairs, 0.1):.1f}% of {len(pairs)} nets (reported, no target)")
+          f"{share_within(pairs, 0.1):.1f}% of {len(pairs)} nets (reported, no target); "
+          f"wire capacitance {ratios[len(ratios) // 2]:.2f} times the extracted at the median")
 
     # WORST HUNDRED SETUP ENDPOINTS
     worst = sorted(extracted_ends, key=lambda name: float(extracted_ends[name]["slack_ns"]))[:100]
