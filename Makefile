@@ -170,7 +170,7 @@ signoff: $(GDS)
 	signoff run signoff/spectrum_accumulator.toml -j $(NUM_CORES) -D results=$(RESULTS) --out $(SIGNOFF_OUT) \
 	  $(SIGNOFF_FLAGS) | tee build/signoff.log || status=1; \
 	$(MAKE) --no-print-directory -k OWN_RESULTS=$(RESULTS) OWN_LOGS=$(WORK)/logs/ihp-sg13g2/spectrum_accumulator/base \
-	  own-checks || status=1; \
+	  SCAN_ODB=$(FINAL) own-checks || status=1; \
 	exit $$status
 
 clean-flow:

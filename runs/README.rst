@@ -185,6 +185,16 @@ route.
      - 
      - 
      - 
+   * - `route-8 <route-8.rst>`_
+     - d59dbb1
+     - whole sign-off from a clean checkout (PASS)
+     - +0.430
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 0.755
+     - 56.5%
 
 The runs in short:
 
@@ -224,3 +234,6 @@ The runs in short:
   SRAM data pins, and two pins are over their load limit.
 - route-7 gives every SRAM pin at risk a cell beside it after global routing, from route-6's clock tree. Setup,
   hold, slew, load and clock-pin slew pass at sign-off (only those checks ran), and so does the own clock check.
+- route-8 is ``make signoff`` from a clean checkout of d59dbb1. The sign-off command passes every check. Of the
+  project's own checks only the flow results miss, on the layer table and on the slack move from global routing to
+  sign-off.
