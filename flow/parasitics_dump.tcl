@@ -1,16 +1,8 @@
-# Net capacitances and setup endpoint slacks at the slow corner, either on the
-# flow's global-route estimate (ODB only) or on an extracted SPEF (ODB and SPEF).
-read_db $::env(ODB)
-set tech_make [open $::env(TECH_DIR)/tech.mk]
-regexp -line {^TECH_SLOW_LIBS = (.*)$} [read $tech_make] -> slow_libs
-close $tech_make
-foreach lib $slow_libs {
-  read_liberty $lib
-}
-source $::env(TECH_DIR)/layer_rc.tcl
+source flow/slow_corner.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+# Extracted parasitics when a SPEF is given, else the global-route estimate.
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
 } else {

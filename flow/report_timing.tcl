@@ -1,14 +1,7 @@
 source flow/hooks/strict_sdc.tcl
 
 # DESIGN AT THE SLOW CORNER
-read_db $::env(ODB)
-set tech_make [open $::env(TECH_DIR)/tech.mk]
-regexp -line {^TECH_SLOW_LIBS = (.*)$} [read $tech_make] -> slow_libs
-close $tech_make
-foreach lib $slow_libs {
-  read_liberty $lib
-}
-source $::env(TECH_DIR)/layer_rc.tcl
+source flow/slow_corner.tcl
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
 

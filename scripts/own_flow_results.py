@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Flow results of a routed run against its sign-off extraction at the slow corner."""
 import argparse
 import csv
 import os
