@@ -69,7 +69,7 @@ First round
      - SRAM hold at the slow corner is about 1.05 ns, not 0.85 ns, so one delay cell per pin falls short.
      - minor
      - Budget 1.1 ns and two delay cells per pin.
-     - hold at the slow and fast corners in the routed sign-off runs: route-3 misses by 20 ps on four SRAM data pins at the fast corner (listed as pending)
+     - hold at the slow and fast corners in the routed sign-off runs: route-3 to route-6 miss by 10 to 31 ps on SRAM data pins at the fast corner; route-8, with a delay cell beside every SRAM input under 0.25 ns of hold slack after global routing, passes (+0.071 ns)
    * - R12
      - The cell area of 0.55 mm2 was low for this kit, so the first outline sat at 54 to 55%.
      - minor
@@ -89,7 +89,7 @@ First round
      - Metal5 straps over the logic connected nothing, since Metal5 and Metal1 are both horizontal.
      - minor
      - Metal5 only across the macro stack; the rails reach TopMetal1 by via stacks.
-     - sign-off grid and drop checks: both pass on route-3 (worst drop 0.12%)
+     - sign-off grid and drop checks: both pass on route-3 (worst drop 0.12%) and route-8 (0.06%)
 
 Second round
 ------------
