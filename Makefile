@@ -8,13 +8,18 @@ PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 export TMPDIR ?= /tmp
 
+# BLOCK
+# The block's name, macros, constraints and hooks. Everything else is the flow's.
+BLOCK ?= block
+include $(BLOCK)/block.mk
+
 # FLOW
 WORK ?= build/flow
 TECH_DIR = $(WORK)/tech
 STAMPS = $(WORK)/stamps
-RESULTS = $(WORK)/results/ihp-sg13g2/spectrum_accumulator/base
-REPORTS = $(WORK)/reports/ihp-sg13g2/spectrum_accumulator/base
-MACROS = RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+RESULTS = $(WORK)/results/ihp-sg13g2/$(DESIGN_NAME)/base
+REPORTS = $(WORK)/reports/ihp-sg13g2/$(DESIGN_NAME)/base
+LOGS = $(WORK)/logs/ihp-sg13g2/$(DESIGN_NAME)/base
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 PLACED = $(RESULTS)/3_place.odb
 CLOCKED = $(RESULTS)/4_cts.odb
@@ -24,22 +29,25 @@ FINAL = $(RESULTS)/6_final.odb
 GDS = $(RESULTS)/6_final.gds
 
 ORFS = nice -n 10 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) \
+  DESIGN_CONFIG=$(BLOCK)/config.mk BLOCK=$(BLOCK) WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) \
   TECH_DIR=$(TECH_DIR) RTL_FILES="$(RTL_FILES)"
 OPENROAD = nice -n 10 openroad -threads $(NUM_CORES) -no_init -no_splash -exit
 
-FLOORPLAN_HOOKS = $(addprefix flow/hooks/,tracks.tcl fastroute.tcl stack.tcl pins.tcl scan.tcl macros.tcl rows.tcl pdn.tcl check_macros.tcl)
-PLACE_HOOKS = $(addprefix flow/hooks/,stack.tcl pins.tcl scan_plan.tcl scan_chains.tcl check_place.tcl)
-CTS_HOOKS = $(addprefix flow/hooks/,clock_tree.tcl clock_repair.tcl check_place.tcl)
-ROUTE_HOOKS = $(addprefix flow/hooks/,fastroute.tcl global_route.tcl sram_inputs.tcl)
+# STAGE INPUTS
+FLOORPLAN_HOOKS = $(addprefix flow/hooks/,tracks.tcl fastroute.tcl scan.tcl rows.tcl) $(BLOCK_FLOORPLAN_HOOKS)
+PLACE_HOOKS = flow/hooks/check_place.tcl $(BLOCK_PLACE_HOOKS)
+CTS_HOOKS = $(addprefix flow/hooks/,clock_repair.tcl netlist.tcl fastroute.tcl check_place.tcl) $(BLOCK_CTS_HOOKS)
+ROUTE_HOOKS = $(addprefix flow/hooks/,fastroute.tcl global_route.tcl macro_pins.tcl netlist.tcl) $(BLOCK_ROUTE_HOOKS)
+FRONT_CONFIG = flow/flow.mk $(BLOCK)/block.mk $(BLOCK)/config.mk
+BACK_CONFIG = flow/back_end.mk $(BLOCK)/back_end.mk
 TECH_INPUTS = flow/tech/setup.tcl $(wildcard flow/tech/*.tsv)
 GENERATED = $(TECH_DIR)/tech.mk $(TECH_DIR)/layer_rc.tcl
-SYNTH_INPUTS = $(RTL_FILES) flow/config.mk $(GENERATED)
-SDC_INPUTS = flow/flow.sdc $(wildcard constraints/*.sdc) flow/hooks/strict_sdc.tcl
-FLOORPLAN_INPUTS = flow/config.mk $(FLOORPLAN_HOOKS) $(GENERATED)
-PLACE_INPUTS = flow/config.mk $(PLACE_HOOKS) $(GENERATED)
-CTS_INPUTS = flow/back_end.mk $(CTS_HOOKS) $(SDC_INPUTS)
-ROUTE_INPUTS = flow/back_end.mk $(ROUTE_HOOKS)
+SYNTH_INPUTS = $(RTL_FILES) $(FRONT_CONFIG) $(GENERATED)
+SDC_INPUTS = flow/flow.sdc $(BLOCK_SDC) $(wildcard constraints/*.sdc) flow/hooks/strict_sdc.tcl
+FLOORPLAN_INPUTS = $(FRONT_CONFIG) $(FLOORPLAN_HOOKS) $(GENERATED)
+PLACE_INPUTS = $(FRONT_CONFIG) $(PLACE_HOOKS) $(GENERATED)
+CTS_INPUTS = $(BACK_CONFIG) $(CTS_HOOKS) $(SDC_INPUTS)
+ROUTE_INPUTS = $(BACK_CONFIG) $(ROUTE_HOOKS)
 
 .PHONY: tech synth synth-units floorplan place place-report cts grt route final gds picture routed-picture ci-flow \
   signoff-early check-floorplan check-floorplan-bad signoff-ci ci signoff clean-flow FORCE
@@ -83,7 +91,7 @@ synth-units: $(TECH_DIR)/tech.mk
 	mkdir -p build/flow_units
 	source <(sed -n 's/^\(TECH_[A-Z_]*\) = \(.*\)$$/\1="\2"/p' $(TECH_DIR)/tech.mk); \
 	SLOW_LIBS="$$TECH_SLOW_LIBS" DONT_USE="$$TECH_DONT_USE" MACROS="$(MACROS)" \
-	  DESIGN_NAME=spectrum_accumulator RTL_FILES="$(RTL_FILES)" PERIOD_PS=9708 OUT=build/flow_units \
+	  DESIGN_NAME=$(DESIGN_NAME) RTL_FILES="$(RTL_FILES)" PERIOD_PS=$(ABC_CLOCK_PERIOD_IN_PS) OUT=build/flow_units \
 	  yosys -q -c flow/unit_cells.tcl -l build/flow_units/yosys.log
 	@echo "cells by module: build/flow_units/unit_stat.txt"
 
@@ -114,8 +122,8 @@ $(GDS): $(FINAL)
 	$(ORFS) do-gds
 
 place-report: $(PLACED)
-	ODB=$(PLACED) OUT=$(REPORTS)/place_timing TECH_DIR=$(TECH_DIR) \
-	  SETUP_MARGIN=$$(sed -n "s/^export PLACE_SETUP_MARGIN = //p" flow/config.mk) \
+	ODB=$(PLACED) SDC=$(FUNC_SDC) OUT=$(REPORTS)/place_timing TECH_DIR=$(TECH_DIR) \
+	  SETUP_MARGIN=$$(sed -n "s/^export PLACE_SETUP_MARGIN = //p" flow/flow.mk) \
 	  $(OPENROAD) flow/report_timing.tcl
 
 picture: $(PLACED)
@@ -134,16 +142,16 @@ routed-picture: $(FINAL)
 ci-flow: place place-report
 
 signoff-early: $(PLACED)
-	signoff run signoff/spectrum_accumulator.toml -j $(NUM_CORES) --early $(PLACED) --out build/signoff_early \
+	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES) --early $(PLACED) --out build/signoff_early \
 	  | tee build/signoff_early.log
 
 check-floorplan: $(PLACED)
-	ODB=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl
+	ODB=$(PLACED) BLOCK=$(BLOCK) $(OPENROAD) scripts/check_floorplan.tcl
 
 # The check must fail on a placed design with known faults.
 check-floorplan-bad: $(PLACED)
 	mkdir -p build/check_floorplan_bad
-	if ODB=$(PLACED) FAULTS=tests/cases/floorplan_bad.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+	if ODB=$(PLACED) BLOCK=$(BLOCK) FAULTS=tests/cases/floorplan_bad.tcl $(OPENROAD) scripts/check_floorplan.tcl \
 	    > build/check_floorplan_bad/check.log 2>&1; then \
 	  echo "check-floorplan passed a design with known faults"; exit 1; \
 	fi
@@ -154,7 +162,7 @@ check-floorplan-bad: $(PLACED)
 	@echo "check-floorplan failed on every known fault"
 
 signoff-ci:
-	signoff run signoff/spectrum_accumulator.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff_ci \
+	signoff run signoff/$(DESIGN_NAME).toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff_ci \
 	  | tee build/signoff_ci.log
 
 ci:
@@ -167,9 +175,9 @@ ci:
 SIGNOFF_FLAGS ?=
 signoff: $(GDS)
 	status=0; \
-	signoff run signoff/spectrum_accumulator.toml -j $(NUM_CORES) -D results=$(RESULTS) --out $(SIGNOFF_OUT) \
+	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES) -D results=$(RESULTS) --out $(SIGNOFF_OUT) \
 	  $(SIGNOFF_FLAGS) | tee build/signoff.log || status=1; \
-	$(MAKE) --no-print-directory -k OWN_RESULTS=$(RESULTS) OWN_LOGS=$(WORK)/logs/ihp-sg13g2/spectrum_accumulator/base \
+	$(MAKE) --no-print-directory -k OWN_RESULTS=$(RESULTS) OWN_LOGS=$(LOGS) \
 	  SCAN_ODB=$(FINAL) own-checks || status=1; \
 	exit $$status
 

@@ -39,7 +39,7 @@
   "model": "model/spectrum_model.py",
   "macros": ["RM_IHPSG13_1P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_1024x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "block/config.mk", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_shot_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

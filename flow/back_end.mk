@@ -1,7 +1,15 @@
 # CLOCK TREE
-# The tree is set up and built by our own hooks, and timing is repaired there,
-# after the constraints are read again against the built tree.
-export PRE_CTS_TCL = flow/hooks/clock_tree.tcl
+# The block's hook prepares the tree and the flow's hook repairs it once built,
+# then reads the constraints again against it. Timing is repaired at global routing.
+
+# Leaf clusters hold at most eight sinks within 60 um, because the kit's Liberty
+# limits every net to a fanout of 8, clock nets included. Wires between tree levels
+# are buffered every 300 um. Leaves and inner levels use sg13g2_buf_8, whose input
+# loads its driver half as much as sg13g2_buf_16 does. The tree builder's dummy loads
+# are inverters outside the clock cell list, so it places none.
+export CTS_ARGS = -buf_list {$(TECH_CLOCK_BUFFERS)} -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 \
+  -sink_clustering_buffer sg13g2_buf_8 -distance_between_buffers 300 -sink_clustering_enable \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 60 -dont_use_dummy_load -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/hooks/clock_repair.tcl
 export FLOW_SDC = flow/flow.sdc
@@ -9,7 +17,7 @@ export CLOCK_ROUTING_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 
 # GLOBAL ROUTING
 export PRE_GLOBAL_ROUTE_TCL = flow/hooks/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = flow/hooks/sram_inputs.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/hooks/macro_pins.tcl
 
 # FINISHING
 export SKIP_REPORT_METRICS = 1

@@ -1,10 +1,19 @@
 source flow/slow_corner.tcl
-set ::clock_tree_built 1
+
+# Extracted parasitics when a SPEF is given, else the estimate of the stage. Before
+# the tree is built, clocks are ideal, as the flow times them there.
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "routed"}]
+if {$stage ne "placed"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-# Extracted parasitics when a SPEF is given, else the global-route estimate.
+if {$stage ne "placed"} {
+  set_propagated_clock [all_clocks]
+}
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
+} elseif {$stage in {placed clocked}} {
+  estimate_parasitics -placement
 } else {
   estimate_parasitics -global_routing
 }

@@ -2,7 +2,7 @@ source flow/hooks/strict_sdc.tcl
 
 # DESIGN AT THE SLOW CORNER
 source flow/slow_corner.tcl
-read_sdc constraints/func.sdc
+read_sdc $::env(SDC)
 estimate_parasitics -placement
 
 # SUMMARY

@@ -33,12 +33,16 @@ proc box_list {box} {
 }
 
 # FLOW SETTINGS
-set handle [open flow/config.mk]
-set config [read $handle]
-close $handle
+set config_files [list flow/flow.mk $::env(BLOCK)/config.mk]
+set config ""
+foreach path $config_files {
+  set handle [open $path]
+  append config [read $handle]
+  close $handle
+}
 proc setting {name} {
   if {![regexp -line "^export $name = (.*)\$" $::config -> value]} {
-    fail "flow/config.mk does not set $name"
+    fail "neither [join $::config_files { nor }] sets $name"
     return ""
   }
   return [string trim $value]

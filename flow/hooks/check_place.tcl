@@ -52,7 +52,7 @@ proc clock_path_cells {net visited} {
   return $found
 }
 
-foreach port {clk pclk} {
+foreach port $::env(CLOCK_PORTS) {
   array unset seen
   set cells [clock_path_cells [[$block findBTerm $port] getNet] seen]
   foreach cell $cells {

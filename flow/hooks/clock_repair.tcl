@@ -1,104 +1,21 @@
+source flow/hooks/netlist.tcl
 set block [ord::get_db_block]
 
-proc sink_count {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} { incr count }
-  }
-  return $count
+# BLOCK EDITS
+# The block's own changes to the built tree, such as trunks and macro clock pins,
+# come ahead of the repair.
+if {[info exists ::env(CLOCK_TREE_EDIT_TCL)] && $::env(CLOCK_TREE_EDIT_TCL) ne ""} {
+  source $::env(CLOCK_TREE_EDIT_TCL)
 }
 
-# SRAM CLOCK PINS
-# Each macro joins a leaf net of its lane's tree that has room under the fanout
-# limit of 8. A leaf that clocks the macro's own capture registers is taken when
-# its buffer is within 150 um of the clock pin, else the nearest leaf of the lane.
-set capture_reach 150000
-foreach name $::sram_clocks {
-  set inst [$block findInst $name]
-  set pin [$inst findITerm A_CLK]
-  regexp {u_lane([0-3])\.u_(sum|square)\.} $name -> lane kind
-  lassign [$pin getAvgXY] found pin_x pin_y
-
-  set leaves {}
-  foreach register [$block getInsts] {
-    set register_name [$register getName]
-    if {![string match "u_lane$lane.*" $register_name]} continue
-    set clock [$register findITerm CLK]
-    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
-    set leaf [$clock getNet]
-    if {![string match "*u_lane$lane.gated_clock" [$leaf getName]]} continue
-    if {[sink_count $leaf] >= 8} continue
-    set capture [string match "u_lane$lane.capture_$kind*" $register_name]
-    if {[dict exists $leaves $leaf] && !$capture} continue
-    lassign [[$leaf getFirstOutput] getAvgXY] found x y
-    dict set leaves $leaf [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $capture]
-  }
-
-  set best ""
-  foreach pass {capture lane} {
-    set best_distance 1e12
-    dict for {leaf figures} $leaves {
-      lassign $figures distance capture
-      if {$pass eq "capture" && (!$capture || $distance > $capture_reach)} continue
-      if {$distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
-      }
-    }
-    if {$best ne ""} break
-  }
-  if {$best eq ""} {
-    error "no leaf net of lane $lane has room for $name"
-  }
-  $pin connect $best
-  puts [format "clock of %s on %s (%s leaf), %.1f um from its driver" $name [$best getName] \
-    $pass [expr {$best_distance / 1000.0}]]
-}
-
-# LANE CLOCK TRUNK
-# The lanes' clock gates are fed by a trunk of our own, from the clock port up
-# the west corridor past lane 3's pin edge to channel B and on to channel A, with a buffer every 450 um
-# at most. The tree builder feeds them from the middle of the macro stack, and
-# its wires to the channels detour around the macro rows.
-source flow/hooks/stack.tcl
-set regions [stack::regions]
-set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
-lassign [stack::core] core_x0 core_y0
-set trunk_x [expr {($core_x0 + [stack::sum_x [dict get [stack::rows] 0]]) / 2}]
-set trunk_net [[$block findBTerm clk] getNet]
-set y $core_y0
-set index 0
-foreach {channel lanes} {lane_3 3 channel_b 2 channel_a {0 1}} {
-  lassign [dict get $regions $channel] bottom top
-  set tap_y [expr {($bottom + $top) / 2}]
-  set steps [expr {int(ceil(($tap_y - $y) / 450.0))}]
-  set step [expr {($tap_y - $y) / $steps}]
-  for {set i 1} {$i <= $steps} {incr i} {
-    set y [expr {$y + $step}]
-    set buffer [odb::dbInst_create $block $trunk_master clock_trunk_[incr index]]
-    set net [odb::dbNet_create $block clock_trunk_net_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $trunk_net
-    [$buffer findITerm X] connect $net
-    $buffer setLocation [stack::dbu $trunk_x] [stack::dbu $y]
-    $buffer setPlacementStatus PLACED
-    set trunk_net $net
-  }
-  foreach lane $lanes {
-    set clock [[$block findInst u_lane$lane.u_clock_gate.u_cell] findITerm CLK]
-    $clock disconnect
-    $clock connect $trunk_net
-  }
-  puts [format "clock trunk reaches %s at %.1f um after %d buffers" $channel $tap_y $index]
-}
-
-# Tree buffers that fed only the lanes' gates are left without loads, and go.
+# UNLOADED TREE BUFFERS
+# Tree buffers that the edits above leave without loads are removed.
 proc unloaded_tree_buffers {block} {
   set found {}
   foreach inst [$block getInsts] {
     if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} continue
     set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL" || [sink_count $net] == 0} { lappend found $inst }
+    if {$net eq "NULL" || [netlist::sink_count $net] == 0} { lappend found $inst }
   }
   return $found
 }
@@ -130,8 +47,8 @@ foreach inst [$block getInsts] {
 }
 
 # FANOUT
-# The tree builder can leave a root buffer with more than eight loads (32 on the
-# configuration registers' gate). Its loads are split by position into groups
+# The tree builder can leave a root buffer with more than eight loads, such as
+# 32 registers behind one clock gate. Its loads are split by position into groups
 # of eight, each behind a buffer of its own.
 set fanout_master [[ord::get_db] findMaster sg13g2_buf_8]
 set fanout_buffers 0
@@ -174,44 +91,33 @@ foreach net [$block getNets] {
 detailed_placement
 
 # GLOBAL ROUTES
-# Clock arrivals are judged on global routes from here on, since the wires
-# between the channels and the south region detour around the macro rows.
+# Clock arrivals are judged on global routes from here on, since wires that
+# detour around macro rows are far longer than placement estimates them.
 lassign [split $::env(CLOCK_ROUTING_LAYERS) -] ::env(MIN_ROUTING_LAYER) ::env(MAX_ROUTING_LAYER)
 source flow/hooks/fastroute.tcl
 global_route -congestion_iterations 30
 estimate_parasitics -global_routing
 
 # FAR SINKS
-# A register placed far from the rest of its leaf, such as a lane's read_valid flop
-# beside the readout's row buffer, gets its clock over a long wire with a slow edge.
-# Each clock pin whose slew at the slow corner exceeds the limit below gets a buffer
-# of its own beside it, ahead of the skew step, which then balances it.
+# A register placed far from the rest of its leaf, such as a flop beside a row
+# buffer of another unit, gets its clock over a long wire with a slow edge. Each
+# clock pin whose slew at the slow corner exceeds the limit below gets a buffer of
+# its own beside it, ahead of the skew step, which then balances it.
+set core_clock $::env(CORE_CLOCK)
 set_propagated_clock [all_clocks]
 set far_sink_slew 0.18
-set far_master [[ord::get_db] findMaster sg13g2_buf_8]
 set far_sinks {}
-foreach pin [all_registers -clock_pins -clock clk] {
+foreach pin [all_registers -clock_pins -clock $core_clock] {
   if {[get_property $pin slew_max] > $far_sink_slew} { lappend far_sinks [sta::sta_to_db_pin $pin] }
 }
 if {[llength $far_sinks]} {
-  global_route -start_incremental
-  set far_buffers 0
+  set far_buffers {}
+  set index 0
   foreach iterm $far_sinks {
-    set name clock_far_buffer_[incr far_buffers]
-    set buffer [odb::dbInst_create $block $far_master $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $net
-    [$buffer findITerm X] connect $net
-    $buffer setLocation {*}[[$iterm getInst] getLocation]
-    $buffer setPlacementStatus PLACED
+    lappend far_buffers [list $iterm sg13g2_buf_8 clock_far_buffer_[incr index]]
     puts "[[$iterm getInst] getName] gets a clock buffer of its own"
   }
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
+  netlist::insert_cells $far_buffers CLOCK
 }
 
 # SKEW
@@ -221,12 +127,12 @@ if {[llength $far_sinks]} {
 # a buffer is put ahead of each leaf whose sinks still arrive earlier than the
 # skew window below the latest sink. Arrivals are the slow corner's late ones.
 set_propagated_clock [all_clocks]
-set insertion_target 2.7
-set skew_window 0.4
+set insertion_target $::env(CLOCK_INSERTION_TARGET)
+set skew_window $::env(CLOCK_SKEW_WINDOW)
 
-proc clk_arrivals {} {
+proc clock_arrivals {clock} {
   set found {}
-  foreach pin [all_registers -clock_pins -clock clk] {
+  foreach pin [all_registers -clock_pins -clock $clock] {
     lappend found [list [get_property $pin arrival_max_rise] $pin]
   }
   return [lsort -real -index 0 $found]
@@ -247,7 +153,7 @@ proc delay_buffer_on_path {pin} {
 }
 
 for {set round 0} {$round < 12} {incr round} {
-  set arrivals [clk_arrivals]
+  set arrivals [clock_arrivals $core_clock]
   lassign [lindex $arrivals end] latest pin
   if {$latest <= $insertion_target} break
   set buffer [delay_buffer_on_path $pin]
@@ -267,10 +173,9 @@ for {set round 0} {$round < 12} {incr round} {
   estimate_parasitics -global_routing
 }
 
-set skew_master [[ord::get_db] findMaster sg13g2_buf_2]
 set skew_buffers 0
 for {set round 0} {$round < 8} {incr round} {
-  set arrivals [clk_arrivals]
+  set arrivals [clock_arrivals $core_clock]
   set floor [expr {[lindex $arrivals end 0] - $skew_window}]
   set early {}
   foreach row $arrivals {
@@ -281,27 +186,17 @@ for {set round 0} {$round < 8} {incr round} {
   }
   if {![dict size $early]} break
   puts [format "round %d: %d leaves before %.3f ns" $round [dict size $early] $floor]
-  global_route -start_incremental
+  set additions {}
   dict for {leaf unused} $early {
     set input [$leaf findITerm A]
     if {$input eq "NULL"} continue
-    set name clock_skew_buffer_[incr skew_buffers]
-    set buffer [odb::dbInst_create $block $skew_master $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [$input getNet]
-    $input disconnect
-    $input connect $net
-    [$buffer findITerm X] connect $net
-    $buffer setLocation {*}[$leaf getLocation]
-    $buffer setPlacementStatus PLACED
+    lappend additions [list $input sg13g2_buf_2 clock_skew_buffer_[incr skew_buffers]]
   }
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
+  netlist::insert_cells $additions CLOCK
 }
-set arrivals [clk_arrivals]
-puts [format "clk sinks from %.3f to %.3f ns, late at the slow corner" [lindex $arrivals 0 0] [lindex $arrivals end 0]]
+set arrivals [clock_arrivals $core_clock]
+puts [format "%s sinks from %.3f to %.3f ns, late at the slow corner" $core_clock \
+  [lindex $arrivals 0 0] [lindex $arrivals end 0]]
 
 # TREE FIGURES
 set reports $::env(REPORTS_DIR)

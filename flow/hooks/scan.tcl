@@ -7,7 +7,7 @@ scan_replace
 # The enable is wired now, so that placement buffers its full fanout. The scan
 # data inputs stay open until the chains are stitched.
 set block [ord::get_db_block]
-set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_enable [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet]
 set flops 0
 set plain {}
 foreach inst [$block getInsts] {

@@ -1,9 +1,7 @@
 #!/usr/bin/env python3
-# Usage: fit_layer_rc.py ROUTED.def EXTRACTED.spef NETS.tsv Via1=20,Via2=20,Via3=20,Via4=20 BASE.tsv RUN
-# NETS.tsv is flow/parasitics_dump.tcl's net table on the same SPEF, which gives each
-# net's pin capacitance. The via argument is the resistance of one cut as extracted.
-# Writes the new table to standard output. Rows of BASE.tsv that the run cannot fit
-# (vias, and layers without routing) are kept.
+# Writes the layer table to standard output. The net table comes from
+# flow/parasitics_dump.tcl on the same SPEF and gives each net's pin capacitance.
+import argparse
 import csv
 import re
 import sys
@@ -95,45 +93,115 @@ def read_nets(path):
     return found
 
 
+def read_lef_layers(path):
+    """Resistance in kohm and capacitance in pF per micron of each routing layer at its
+    minimum width, from the technology LEF (plate and both edges, no neighbours)."""
+    found = {}
+    with open(path) as handle:
+        text = handle.read()
+    for match in re.finditer(r"^LAYER (\S+)(.*?)^END \1", text, re.M | re.S):
+        body = match.group(2)
+        values = {}
+        for key, pattern in (("width", r"^\s*WIDTH\s+([\d.]+)\s*;"), ("rpersq", r"RESISTANCE RPERSQ ([\d.eE+-]+)"),
+                             ("cpersq", r"CAPACITANCE\s+CPERSQDIST ([\d.eE+-]+)"),
+                             ("edge", r"EDGECAPACITANCE\s+([\d.eE+-]+)")):
+            found_value = re.search(pattern, body, re.M)
+            if found_value:
+                values[key] = float(found_value.group(1))
+        if len(values) == 4:
+            found[match.group(1)] = (values["rpersq"] / values["width"] / 1000.0,
+                                     values["cpersq"] * values["width"] + 2.0 * values["edge"])
+    return found
+
+
+def share_within(estimate, extracted):
+    return numpy.mean(numpy.abs(estimate - extracted) <= 0.1 * extracted)
+
+
+def fit_capacitance(lengths, pins, totals):
+    """Capacitance per micron of each layer that puts the most nets within 10% of their
+    extracted total. A bounded least-squares fit of the relative error starts a
+    coordinate search, since the target counts nets and does not weigh their errors."""
+    used = lengths.sum(axis=0) > 0.0
+    capacitance = numpy.zeros(lengths.shape[1])
+    start = numpy.linalg.lstsq(lengths[:, used] / totals[:, None], (totals - pins) / totals, rcond=None)[0]
+    capacitance[used] = numpy.maximum(start, 0.0)
+    best = share_within(pins + lengths @ capacitance, totals)
+    for step in (0.02, 0.01, 0.005, 0.0025, 0.001):
+        improved = True
+        while improved:
+            improved = False
+            for layer in numpy.flatnonzero(used):
+                for sign in (1.0, -1.0):
+                    trial = capacitance.copy()
+                    trial[layer] *= 1.0 + sign * step
+                    share = share_within(pins + lengths @ trial, totals)
+                    if share > best:
+                        best, capacitance, improved = share, trial, True
+    return capacitance
+
+
 def main():
-    def_path, spef_path, nets_path, via_text, base_path, run = sys.argv[1:7]
-    via_ohms = {name: float(value) for name, value in (item.split("=") for item in via_text.split(","))}
-    routed = read_def(def_path)
-    resistance = read_spef_resistance(spef_path)
-    extracted = read_nets(nets_path)
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True, help="the routed DEF")
+    parser.add_argument("--spef", required=True, help="OpenRCX extraction of that DEF at the slow corner")
+    parser.add_argument("--nets", required=True, help="parasitics_dump.tcl's net table on that SPEF")
+    parser.add_argument("--via-ohms", required=True, help="resistance of one cut as extracted, Via1=20,...")
+    parser.add_argument("--tech-lef", required=True, help="the kit's technology LEF, for layers without routing")
+    parser.add_argument("--base", required=True, help="the present table, whose via rows are kept")
+    parser.add_argument("--run", required=True, help="name of the run that the extraction comes from")
+    args = parser.parse_args()
+
+    via_ohms = {name: float(value) for name, value in (item.split("=") for item in args.via_ohms.split(","))}
+    routed = read_def(args.def_path)
+    resistance = read_spef_resistance(args.spef)
+    extracted = read_nets(args.nets)
     names = [name for name, (lengths, _) in routed.items()
              if name in extracted and name in resistance and sum(lengths.values()) > 0.0]
     lengths = numpy.array([[routed[name][0][layer] for layer in LAYERS] for name in names])
     vias = numpy.array([[routed[name][1][via] * via_ohms.get(via, 0.0) for via in VIAS] for name in names])
     pins = numpy.array([extracted[name][0] for name in names])
     totals = pins + numpy.array([extracted[name][1] for name in names])
+    used = lengths.sum(axis=0) > 0.0
 
-    # Relative least squares on the total capacitance, so that short nets count as much as long ones.
-    cap_fit = numpy.linalg.lstsq(lengths / totals[:, None], (totals - pins) / totals, rcond=None)[0]
-    cap_fit = numpy.maximum(cap_fit, 0.0)
+    cap_fit = fit_capacitance(lengths, pins, totals)
     wire_resistance = numpy.array([resistance[name] for name in names]) - vias.sum(axis=1)
     weights = 1.0 / numpy.maximum(wire_resistance, 1.0)
-    res_fit = numpy.linalg.lstsq(lengths * weights[:, None], wire_resistance * weights, rcond=None)[0]
+    res_fit = numpy.zeros(len(LAYERS))
+    res_fit[used] = numpy.maximum(numpy.linalg.lstsq(lengths[:, used] * weights[:, None], wire_resistance * weights,
+                                                     rcond=None)[0], 0.0)
 
-    error = numpy.abs(pins + lengths @ cap_fit - totals) / totals
-    used = lengths.sum(axis=0)
-    share = used / used.sum()
-    fitted = {layer: (res / 1000.0, cap) for layer, res, cap, length in zip(LAYERS, res_fit, cap_fit, used) if length > 0.0}
-    wire = (share @ numpy.maximum(res_fit, 0.0) / 1000.0, share @ cap_fit)
-    print(f"# Generated by flow/tech/fit_layer_rc.py from the OpenRCX extraction of run {run}: {len(names)} nets,")
-    print(f"# total capacitance within 10% for {100.0 * numpy.mean(error <= 0.1):.1f}%, median error "
-          f"{100.0 * numpy.median(error):.1f}%. Resistance in kohm, capacitance in pF, per micron.")
-    with open(base_path) as handle:
-        print(handle.readline().rstrip("\n"))
-        for line in handle:
-            if line.startswith("#") or not line.strip():
-                continue
-            kind, name, resistance, capacitance = line.rstrip("\n").split("\t")
-            if kind == "layer" and name in fitted:
-                resistance, capacitance = (f"{value:.5e}" for value in fitted[name])
-            elif kind == "wire":
-                resistance, capacitance = (f"{value:.5e}" for value in wire)
-            print("\t".join([kind, name, resistance, capacitance]))
+    # Layers that carry no signal wire in the run take the kit's own values.
+    kit = read_lef_layers(args.tech_lef)
+    rows = {}
+    for index, layer in enumerate(LAYERS):
+        if used[index]:
+            rows[layer] = (res_fit[index] / 1000.0, cap_fit[index], "fit")
+        elif layer in kit:
+            rows[layer] = (*kit[layer], "kit")
+        else:
+            raise SystemExit(f"{layer} has no routing in the run and no values in {args.tech_lef}")
+    share = used * lengths.sum(axis=0) / lengths.sum()
+    wire = (share @ res_fit / 1000.0, share @ cap_fit)
+    error = (pins + lengths @ cap_fit - totals) / totals
+    from_kit = [layer for layer in LAYERS if rows[layer][2] == "kit"]
+
+    print(f"# Generated by flow/tech/fit_layer_rc.py from the OpenRCX extraction of run {args.run}: {len(names)} nets,")
+    print(f"# total capacitance within 10% for {100.0 * numpy.mean(numpy.abs(error) <= 0.1):.1f}%, median error "
+          f"{100.0 * numpy.median(error):+.1f}%. Resistance in kohm, capacitance in pF, per micron of centre line.")
+    if from_kit:
+        print(f"# No signal wire of that run is on {', '.join(from_kit)}, whose values come from the technology LEF.")
+    with open(args.base) as handle:
+        lines = [line for line in handle if line.strip() and not line.startswith("#")]
+    print(lines[0].rstrip("\n"))
+    for line in lines[1:]:
+        kind, name, resistance_text, capacitance_text = line.rstrip("\n").split("\t")
+        if kind == "layer" and name in rows:
+            resistance_text, capacitance_text = (f"{value:.5e}" for value in rows[name][:2])
+        elif kind == "wire":
+            resistance_text, capacitance_text = (f"{value:.5e}" for value in wire)
+        print("\t".join([kind, name, resistance_text, capacitance_text]))
+
 
 if __name__ == "__main__":
     main()

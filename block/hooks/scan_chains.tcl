@@ -1,4 +1,4 @@
-source flow/hooks/scan_plan.tcl
+source [file dirname [info script]]/scan_plan.tcl
 
 # SCAN CHAINS
 # Stitched once the cells have their global positions, so that each chain runs

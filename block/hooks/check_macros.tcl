@@ -1,4 +1,4 @@
-source flow/hooks/stack.tcl
+source [file dirname [info script]]/stack.tcl
 
 # MACROS
 set block [ord::get_db_block]

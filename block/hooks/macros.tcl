@@ -1,4 +1,4 @@
-source flow/hooks/stack.tcl
+source [file dirname [info script]]/stack.tcl
 
 # MACRO PLACEMENT
 set rows [stack::rows]

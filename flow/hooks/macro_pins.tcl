@@ -8,6 +8,7 @@
 # - outputs, whose load limit of 64 fF leaves little room for a long net.
 # Each such pin gets a cell of its own beside it: a buffer for slew and load, a delay
 # cell for hold. The SRAM paths have about 7 ns of setup slack.
+source flow/hooks/netlist.tcl
 set block [ord::get_db_block]
 set slow [sta::find_scene slow]
 set slew_target [expr {0.5952 * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
@@ -16,7 +17,8 @@ set load_target 38e-15
 
 # DESIGN RULES AGAIN
 # The stock order repairs design rules ahead of timing, and timing repair can
-# leave a net over its load limit. A last pass catches those.
+# leave a net over its load limit. A last pass catches those. It must come before
+# the cells below, since repair_design stops with EST-0104 after them.
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_route -start_incremental
@@ -26,6 +28,7 @@ estimate_parasitics -global_routing
 
 # PINS
 set additions {}
+set index 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
@@ -34,16 +37,16 @@ foreach inst [$block getInsts] {
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
     if {[$iterm isInputSignal]} {
       if {[get_property $pin slack_min] < $hold_target} {
-        lappend additions [list $iterm sg13g2_dlygate4sd3_1 input]
+        lappend additions [list $iterm sg13g2_dlygate4sd3_1 sram_pin_cell_[incr index]]
         puts [format "%s: hold slack %.3f ns" [get_full_name $pin] [get_property $pin slack_min]]
       } elseif {[get_property $pin slew_max] > $slew_target} {
-        lappend additions [list $iterm sg13g2_buf_4 input]
+        lappend additions [list $iterm sg13g2_buf_4 sram_pin_cell_[incr index]]
         puts [format "%s: slew %.3f ns" [get_full_name $pin] [get_property $pin slew_max]]
       }
     } elseif {[$iterm isOutputSignal]} {
       set load [[sta::find_net [get_full_name [get_nets -of_objects $pin]]] capacitance $slow max]
       if {$load > $load_target} {
-        lappend additions [list $iterm sg13g2_buf_4 output]
+        lappend additions [list $iterm sg13g2_buf_4 sram_pin_cell_[incr index]]
         puts [format "%s: load %.1f fF" [get_full_name $pin] [expr {$load * 1e15}]]
       }
     }
@@ -51,30 +54,7 @@ foreach inst [$block getInsts] {
 }
 
 # CELLS
-global_route -start_incremental
-set index 0
-foreach addition $additions {
-  lassign $addition iterm master_name direction
-  set name sram_pin_cell_[incr index]
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  set stub [odb::dbNet_create $block ${name}_net]
-  set net [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $stub
-  if {$direction eq "input"} {
-    [$cell findITerm A] connect $net
-    [$cell findITerm X] connect $stub
-  } else {
-    [$cell findITerm A] connect $stub
-    [$cell findITerm X] connect $net
-  }
-  lassign [$iterm getAvgXY] found x y
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
-}
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
+netlist::insert_cells $additions
 puts "[llength $additions] SRAM pins given a cell of their own"
 report_worst_slack -max
 report_worst_slack -min

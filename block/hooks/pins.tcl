@@ -1,4 +1,4 @@
-source flow/hooks/stack.tcl
+source [file dirname [info script]]/stack.tcl
 
 # The ports of one interface, buses in bit order.
 proc interface_ports {patterns} {

@@ -1,12 +1,9 @@
-export DESIGN_NAME = spectrum_accumulator
-export DESIGN_NICKNAME = spectrum_accumulator
 export PLATFORM = ihp-sg13g2
 
 # SOURCES
 export VERILOG_FILES = $(RTL_FILES)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = flow/flow.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 9708
 
 # TECHNOLOGY
 # Generated from the installed platform and kit by flow/tech/setup.tcl.
@@ -42,33 +39,20 @@ export PLATFORM_TCL = flow/hooks/strict_sdc.tcl
 export ABC_AREA = 1
 
 # FLOORPLAN
-# Core 3,375 sites by 685 rows, at 1.6:1 height to width. The core origin sits
-# on the row grid and the 0.48 um by 0.42 um track grid, so cell pins land on tracks.
-export DIE_AREA = 0 0 1640.16 2611.98
-export CORE_AREA = 10.08 11.34 1630.08 2600.64
 export MAKE_TRACKS = flow/hooks/tracks.tcl
 export FASTROUTE_TCL = flow/hooks/fastroute.tcl
 export REMOVE_ABC_BUFFERS = 1
-export FOOTPRINT_TCL = flow/hooks/pins.tcl
 export POST_FLOORPLAN_TCL = flow/hooks/scan.tcl
-export MACRO_PLACEMENT_TCL = flow/hooks/macros.tcl
-export MACRO_KEEPOUT = 10.08 7.56
 export MACRO_PLACE_HALO = $(MACRO_KEEPOUT)
 # The flow passes the halo to rtl_macro_placer in database units, which the
 # tool reads as microns. Every macro is already fixed by then.
 export RTLMP_ARGS = -halo_width $(word 1,$(MACRO_KEEPOUT)) -halo_height $(word 2,$(MACRO_KEEPOUT)) \
   -report_directory $(OBJECTS_DIR)/rtlmp
 export TAPCELL_TCL = flow/hooks/rows.tcl
-export PDN_TCL = flow/hooks/pdn.tcl
-export POST_PDN_TCL = flow/hooks/check_macros.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_IO_PLACEMENT_TCL = flow/hooks/pins.tcl
-export POST_GLOBAL_PLACE_TCL = flow/hooks/scan_chains.tcl
-export SCAN_PORT_BUFFER = sg13g2_buf_2
 export POST_DETAIL_PLACE_TCL = flow/hooks/check_place.tcl
 
 # SETUP MARGINS

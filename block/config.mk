@@ -1,0 +1,36 @@
+# BLOCK
+include $(BLOCK)/block.mk
+
+export DESIGN_NAME
+export DESIGN_NICKNAME = $(DESIGN_NAME)
+export BLOCK_SDC
+export ABC_CLOCK_PERIOD_IN_PS
+
+# PORTS
+export CLOCK_PORTS = clk pclk
+export SCAN_ENABLE_PORT = scan_en
+
+# FLOORPLAN
+# Core 3,375 sites by 685 rows, at 1.6:1 height to width. The core origin sits
+# on the row grid and the 0.48 um by 0.42 um track grid, so cell pins land on tracks.
+export DIE_AREA = 0 0 1640.16 2611.98
+export CORE_AREA = 10.08 11.34 1630.08 2600.64
+export FOOTPRINT_TCL = $(BLOCK)/hooks/pins.tcl
+export MACRO_PLACEMENT_TCL = $(BLOCK)/hooks/macros.tcl
+export MACRO_KEEPOUT = 10.08 7.56
+export PDN_TCL = $(BLOCK)/hooks/pdn.tcl
+export POST_PDN_TCL = $(BLOCK)/hooks/check_macros.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export PRE_IO_PLACEMENT_TCL = $(BLOCK)/hooks/pins.tcl
+export PRE_GLOBAL_PLACE_TCL = $(BLOCK)/hooks/clock_gates.tcl
+export POST_GLOBAL_PLACE_TCL = $(BLOCK)/hooks/scan_chains.tcl
+export SCAN_PORT_BUFFER = sg13g2_buf_2
+
+# FLOW
+include flow/flow.mk
+
+# CLOCK TREE AND ROUTING
+# Kept apart, so that a change there reruns the flow from the placed design only.
+include $(BLOCK)/back_end.mk

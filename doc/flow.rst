@@ -1,0 +1,270 @@
+Implementation flow
+===================
+
+The spectrum accumulator is built from RTL to GDS by OpenROAD-flow-scripts (ORFS) on its IHP SG13G2 platform. Our Makefile drives ORFS stage by stage, and our own technology set-up and Tcl hooks replace the stock steps where the block or the kit needs it. The flow is kept apart from the block. ``flow/`` holds what every block on this kit shares, and ``block/`` holds what belongs to this block alone. The next block brings its own ``block/`` folder and runs ``flow/`` unchanged.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``flow/tech/setup.tcl``
+     - technology set-up, run at build time on the installed platform and kit
+   * - ``flow/tech/dont_use.tsv``
+     - cells kept out of the design, each with its reason
+   * - ``flow/tech/cells.tsv``
+     - clock buffers, inverters and gate, tie cells and fillers
+   * - ``flow/tech/layer_rc.tsv``
+     - resistance and capacitance of each layer and via, fitted by ``flow/tech/fit_layer_rc.py``
+   * - ``flow/flow.mk``
+     - ORFS settings of synthesis, floorplan and placement, and the setup margins
+   * - ``flow/back_end.mk``
+     - ORFS settings of the clock tree, global routing and finishing
+   * - ``flow/flow.sdc``
+     - the constraints that the flow times, which read the block's and add the flow's slew limit
+   * - ``flow/hooks/``
+     - hooks that serve any block (tracks, routing layers, scan replacement, rows, checks, clock and macro pin repair)
+   * - ``flow/report_timing.tcl``, ``flow/picture.tcl``, ``flow/unit_cells.tcl``
+     - placement timing report, layout pictures, cells by module
+   * - ``flow/slow_corner.tcl``, ``flow/parasitics_dump.tcl``
+     - the design at the slow corner, and the net and endpoint dump that the flow results check and the layer refit read
+   * - ``block/block.mk``
+     - the block's name, macros, synthesis clock period, constraints and the hook files of each stage
+   * - ``block/config.mk``
+     - the block's ORFS settings through placement (outline, keep-out, density, ports, hooks)
+   * - ``block/back_end.mk``
+     - the block's clock tree hooks and targets
+   * - ``block/block.sdc``
+     - the functional constraints as the flow times them
+   * - ``block/hooks/``
+     - macro stack, pins, power grid, scan chains and clock structure of the block
+
+ORFS reads ``block/config.mk`` as its design configuration. That file includes ``block/block.mk``, then ``flow/flow.mk`` with ``flow/back_end.mk``, and last ``block/back_end.mk``. The Makefile includes only ``block/block.mk``. The block's constraints by mode stay in ``constraints/``, where the sign-off also reads them.
+
+Running
+-------
+
+Every stage is a make target. ``WORK`` names the work folder (``build/flow``), ``NUM_CORES`` the thread count (8) and ``BLOCK`` the block's folder (``block``). For example::
+
+    make WORK=build/flow_try NUM_CORES=4 grt
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``tech``
+     - ``tech.mk`` and ``layer_rc.tcl`` in ``$(WORK)/tech``
+   * - ``synth``, ``floorplan``, ``place``, ``cts``, ``grt``, ``route``, ``final``, ``gds``
+     - the database of that stage, with every stage before it
+   * - ``place-report``
+     - timing of the placed design against the placement margin
+   * - ``ci-flow``
+     - ``place`` and ``place-report``, as CI runs them
+   * - ``check-floorplan``, ``check-floorplan-bad``
+     - the floorplan and scan check on the placed design, and on a copy with known faults
+   * - ``signoff-early``
+     - the sign-off command's early run on the placed database
+   * - ``picture``, ``routed-picture``
+     - ``runs/placement.png`` and ``runs/routed.png``
+   * - ``synth-units``
+     - cells by module, from a synthesis that keeps the hierarchy
+   * - ``signoff``
+     - every stage to the GDS, then the sign-off command and the own checks
+   * - ``layer-rc``
+     - a new layer table from a routed run (below)
+
+The project's own checks are targets of ``scripts/checks.mk`` (``own-checks``, ``own-bad`` and one target for each check), described in *Spectrum accumulator* (Building and testing).
+
+A stage reruns when the content of its inputs changes, not their dates. The Makefile hashes the input files of each stage into ``$(WORK)/stamps`` and rewrites a stamp only when its hash differs. Synthesis, floorplan and placement read ``flow/flow.mk``, ``block/block.mk`` and ``block/config.mk``. The clock tree and routing read the two ``back_end.mk`` files, so that a change there reruns the flow from the placed design only. A change of constraints alone reruns the flow from the netlist, not synthesis. A hook file counts only if it is listed, so ``block/block.mk`` must name every block file that a stage's hooks source.
+
+Technology set-up
+-----------------
+
+``flow/tech/setup.tcl`` runs with ``tclsh`` before synthesis. It reads the platform in ``$FLOW_HOME/platforms/ihp-sg13g2`` and the kit in ``$PDK_ROOT/ihp-sg13g2``, copies nothing, and fails on anything that it cannot find or match:
+
+- The Liberty of each corner: slow (1.08 V, 125 C), fast (1.32 V, -40 C) and typical (1.2 V, 25 C). All three must hold the same cells.
+- The don't-use list. Every pattern in ``dont_use.tsv`` needs a reason and must match a cell of the kit. The list keeps out tri-state drivers and inverters, latches, the bus keeper, the clock gate without test enable (``sg13g2_lgcp_1``), the scan flop with set and reset and ``sg13g2_dfrbp_2``.
+- The cell roles in ``cells.tsv``. Each cell must be in the kit's Liberty and LEF and off the don't-use list. Clock nets take only ``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16``, the inverters of the same sizes and ``sg13g2_slgcp_1``. A decap cell is refused as fill, because it breaks M1.b there.
+- The macro views, taken from the kit's SRAM folder ahead of the platform's copy. The platform's 1024x64 Liberty gives ``A_DOUT`` a max_capacitance of 6.4e-14 pF, a unit slip that stops ``repair_design`` (RSZ-0169). The kit's own file has 0.064 pF.
+- The layer table, written as ``set_layer_rc`` and ``set_wire_rc`` commands into ``layer_rc.tcl``.
+
+``tech.mk`` passes the lists to ORFS as ``TECH_*`` variables. ``flow/flow.mk`` sets the don't-use, fill and tie lists with ``override``, because the platform appends its own don't-use list, which bars the ``sg13g2_slgcp_1`` that the ``clock_gate`` wrapper instantiates.
+
+Constraints
+-----------
+
+ORFS times ``flow/flow.sdc``. It sources the block's ``block/block.sdc`` and then limits every net to 1.2 ns of slew, well inside the cells' own 2.5 ns at the slow corner, since a long net extracts up to 40% slower than the flow estimates it. ``block/block.sdc`` reads ``constraints/func.sdc`` and leaves the test ports free, so that repair also sees the shift paths and buffers ``scan_en``. The paths from ``scan_en`` and ``test_mode`` into the ``pclk`` flops exist only there, and their setup is not repaired.
+
+``flow/hooks/strict_sdc.tcl`` is the platform hook of every stage. OpenSTA only warns when an SDC pattern matches nothing, and the constraint is then lost. While an SDC is read, the hook turns that warning into an error, so the stage stops.
+
+Stages
+------
+
+Synthesis
+~~~~~~~~~
+
+Yosys reads the RTL named in ``design.json`` through its slang front end and maps it with ABC's area script (``ABC_AREA``), which maps faster logic on this kit than the delay script. The clock period for ABC is ``ABC_CLOCK_PERIOD_IN_PS`` in ``block/block.mk`` (9708 ps). The stage ``1_synth`` then reads the netlist with ``flow/flow.sdc``.
+
+Floorplan
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Hook or setting
+     - What it does
+   * - outline
+     - ``DIE_AREA``, ``CORE_AREA`` (block)
+     - die 1,640.16 um x 2,611.98 um, core of 3,375 sites by 685 rows at 1.6:1, with its origin on the row grid and on the track grid
+   * - tracks
+     - ``flow/hooks/tracks.tcl``
+     - Metal1 to Metal5 on the cells' 0.48 um x 0.42 um pin grid, which the platform's tracks miss, and the TopMetal1 and TopMetal2 pitches of the grid
+   * - routing layers
+     - ``flow/hooks/fastroute.tcl``
+     - signals on Metal2 to Metal5, with Metal2 and Metal3 kept well below capacity (adjustments 0.65 and 0.5, 0.15 above), because a crowded Metal2 slows the detailed router most
+   * - pins
+     - ``block/hooks/pins.tcl``
+     - each interface spread over its edge and span, and an error for a port in no group
+   * - buffers
+     - ``REMOVE_ABC_BUFFERS``
+     - the buffers of synthesis are removed
+   * - scan
+     - ``flow/hooks/scan.tcl``
+     - every flop replaced by its scan twin and ``SCAN_ENABLE_PORT`` wired to all of them, and an error for a flop without a twin
+   * - macros
+     - ``block/hooks/macros.tcl``
+     - macros fixed in the stack, and hard blockages over their keep-outs
+   * - rows
+     - ``flow/hooks/rows.tcl``
+     - rows cut around each macro with ``MACRO_KEEPOUT``, since IHP has no tap or end cells
+   * - power grid
+     - ``block/hooks/pdn.tcl``
+     - Metal1 rails, TopMetal1 straps and Metal5 straps over the macros
+   * - check
+     - ``block/hooks/check_macros.tcl``
+     - macros inside the core, on the manufacturing grid, fixed and apart, and ``check_power_grid`` on VDD and VSS
+
+Scan replacement comes before the power grid because ``scan_replace`` crashes on IHP once the grid exists. The enable is wired at once so that placement buffers its full fanout. The flow passes the macro halo to ``rtl_macro_placer`` in database units, which the tool reads as microns. This is harmless because every macro is already fixed by then.
+
+Placement
+~~~~~~~~~
+
+Global placement is timing and routability driven, at the block's ``PLACE_DENSITY`` (0.62). ``block/hooks/pins.tcl`` runs again ahead of the ORFS pin placer, so that the ports keep their floorplan positions. After global placement ``block/hooks/scan_chains.tcl`` stitches the chains, with a ``SCAN_PORT_BUFFER`` on each scan port. Repair follows with the slew and capacitance margins, then detailed placement.
+
+``flow/hooks/check_place.tcl`` closes the stage and stops it on any of these:
+
+- a placement violation (``check_placement``);
+- a supply pin on no net, or a supply net that ``check_power_grid`` finds open;
+- an unconstrained or unclocked path, by the checks of ``check_setup``, which itself only warns;
+- a cell other than the kit's clock cells between a port in ``CLOCK_PORTS`` and its registers.
+
+Clock tree
+~~~~~~~~~~
+
+The block's ``block/hooks/clock_tree.tcl`` prepares the tree. It places each lane's clock gate at the west end of the channel that its macros face, and takes the macros' clock pins off their nets. The tree builder then runs with ``CTS_ARGS`` from ``flow/back_end.mk``:
+
+- root buffer ``sg13g2_buf_16``, inner levels and leaves ``sg13g2_buf_8``, whose input loads its driver half as much;
+- leaf clusters of at most eight sinks within 60 um, because the kit's Liberty limits every net to a fanout of 8, clock nets included;
+- a buffer every 300 um between levels;
+- no dummy loads, which would be inverters outside the clock cell list.
+
+The stock timing repair of this stage is skipped (``SKIP_CTS_REPAIR_TIMING``). ``flow/hooks/clock_repair.tcl`` runs once the tree is built:
+
+#. It sources the block's ``CLOCK_TREE_EDIT_TCL`` (``block/hooks/clock_trunk.tcl``), which joins each macro to a leaf of its lane and feeds the lanes' gates from a trunk of ``sg13g2_buf_16`` up the west corridor.
+#. Tree buffers left without loads are removed.
+#. The hook stops if a clock gate drives anything but one tree buffer, which keeps the gate's slew low.
+#. A buffer with more than eight loads has them split by position into groups of eight, each behind an ``sg13g2_buf_8``.
+#. The design is routed globally on ``CLOCK_ROUTING_LAYERS`` (Metal2 to Metal5). Arrivals are judged on global routes from here on, since wires that detour around macro rows are far longer than placement estimates them.
+#. Each clock pin of ``CORE_CLOCK`` with more than 0.18 ns of slew at the slow corner gets an ``sg13g2_buf_8`` beside it.
+#. Padding buffers of the tree builder are taken off the latest sinks' paths while they arrive after ``CLOCK_INSERTION_TARGET``. Then each leaf whose sinks arrive earlier than ``CLOCK_SKEW_WINDOW`` below the latest sink gets an ``sg13g2_buf_2`` ahead of it, for up to eight rounds.
+#. The constraints are read again with the tree marked as built, since port delays count from the mean arrival at the registers. ``FLOW_SDC`` names the file, because ORFS clears ``SDC_FILE`` in this stage.
+#. The tree figures go to ``cts_latency.rpt``, ``cts_skew.rpt`` and ``cts_tree.rpt``, the slack summary against ``CTS_SETUP_MARGIN`` to ``cts_summary.txt``, and ``check_place.tcl`` runs again.
+
+Steps 6 and 7 put cells beside pins through ``netlist::insert_cells`` in ``flow/hooks/netlist.tcl``. Timing is not repaired in this stage. Once odb has added cells inside an incremental global route, ``repair_design`` stops with EST-0104, so repair waits for the next stage.
+
+Global routing
+~~~~~~~~~~~~~~
+
+``flow/hooks/global_route.tcl`` sets the ORFS repair margin to ``GRT_SETUP_MARGIN``. ORFS then routes, repairs design rules and timing on global-route parasitics (hold to ``HOLD_SLACK_MARGIN``), and places the repaired cells.
+
+``flow/hooks/macro_pins.tcl`` closes the stage. Timing repair can leave a net over its load limit, so it first repairs design rules once more. Then every macro pin at risk gets a cell of its own beside it, by the same ``netlist::insert_cells``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Condition on global routes
+     - Cell
+   * - input
+     - hold slack under 0.25 ns
+     - ``sg13g2_dlygate4sd3_1``
+   * - input
+     - slew over 80% of the macros' 0.595 ns limit
+     - ``sg13g2_buf_4``
+   * - output
+     - net over 38 fF, against the 64 fF limit
+     - ``sg13g2_buf_4``
+
+Each kind missed at sign-off after the stock repair, by what extraction adds to the global-route estimate. The SRAM data pins lost up to 0.15 ns of hold slack from global routing to sign-off in route-6, more than the hold margin. The SRAM paths have about 7 ns of setup slack, so a delay cell costs nothing. The hook prints each pin that it treats and the count, 326 pins in route-7.
+
+Detailed routing and finishing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Detailed routing, fill, the final database and the GDS use the stock ORFS steps on the same layers, with the metrics report skipped (``SKIP_REPORT_METRICS``).
+
+Margins
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Use
+   * - ``PLACE_SETUP_MARGIN``
+     - 0.6 ns
+     - endpoints under it are counted by ``place-report``
+   * - ``CTS_SETUP_MARGIN``
+     - 0.3 ns
+     - endpoints under it are counted in ``cts_summary.txt``
+   * - ``GRT_SETUP_MARGIN``
+     - 0.2 ns
+     - setup repair at global routing, and the margin that ``own-flow-results`` holds to sign-off
+   * - ``HOLD_SLACK_MARGIN``
+     - 0.1 ns
+     - hold repair at global routing
+   * - ``CAP_MARGIN``, ``SLEW_MARGIN``
+     - 20%
+     - design rule repair below the Liberty limits, because the layer table predicts a net's extracted capacitance only to about 15%
+
+The margins stand together in ``flow/flow.mk``. Each stage must leave its margin, so that an endpoint that meets the global-route margin still meets timing at sign-off.
+
+Refitting the margins
+~~~~~~~~~~~~~~~~~~~~~
+
+``make own-flow-results`` on a routed run with its sign-off extraction reports the endpoints that met the global-route margin but fail at sign-off, and the slack move of the worst hundred setup endpoints. No endpoint of route-7 or route-8 that met the margin failed at sign-off.
+
+Layer table
+-----------
+
+The flow estimates parasitics from the per-layer resistance and capacitance in ``flow/tech/layer_rc.tsv``. ``make layer-rc LAYER_RC_RUN=NAME`` refits it to a routed run and its sign-off extraction at the slow corner. ``flow/tech/fit_layer_rc.py`` reads the routed wires and the extracted nets and writes a new table, which keeps the rows that the run cannot fit. The new table replaces the old one, and the flow then rebuilds from synthesis.
+
+Starting a new block
+--------------------
+
+A new block writes its own folder beside ``block/`` and runs with ``BLOCK=`` set to it. It writes:
+
+- ``block.mk``: ``DESIGN_NAME``, ``MACROS``, ``ABC_CLOCK_PERIOD_IN_PS``, ``BLOCK_SDC``, ``FUNC_SDC`` and the hook files of each stage;
+- ``config.mk``: the ports named in ``CLOCK_PORTS`` and ``SCAN_ENABLE_PORT``, ``DIE_AREA``, ``CORE_AREA``, ``MACRO_KEEPOUT``, ``PLACE_DENSITY``, its floorplan, power grid and placement hooks, then the include of ``flow/flow.mk`` and of its own ``back_end.mk``;
+- ``back_end.mk``: its clock tree hooks, ``CORE_CLOCK``, ``CLOCK_INSERTION_TARGET`` and ``CLOCK_SKEW_WINDOW``;
+- ``block.sdc`` and its constraints by mode;
+- its hooks: pins (``FOOTPRINT_TCL`` and ``PRE_IO_PLACEMENT_TCL``), macro placement, power grid, the check after the grid, scan chains, and any clock preparation or tree edits.
+
+Beyond its folder, a block brings its ``design.json``, its ``signoff/`` configuration and its own floorplan check (``scripts/check_floorplan.tcl`` with its faults in ``tests/cases/``), which name this block's interfaces, stack and chains.
+
+It leaves ``flow/`` unchanged: the technology set-up and its cell lists, the layer table, ``flow/flow.sdc``, the stage settings, the margins and every hook in ``flow/hooks/``. A change there changes the flow of every block.
