@@ -1,6 +1,6 @@
 # OWN CHECKS
-OWN_RESULTS ?= build/flow/results/ihp-sg13g2/spectrum_accumulator/base
-OWN_LOGS ?= build/flow/logs/ihp-sg13g2/spectrum_accumulator/base
+OWN_RESULTS ?= build/flow/results/ihp-sg13g2/$(DESIGN_NAME)/base
+OWN_LOGS ?= build/flow/logs/ihp-sg13g2/$(DESIGN_NAME)/base
 PLACED ?= $(OWN_RESULTS)/3_place.odb
 FINAL_ODB ?= $(OWN_RESULTS)/6_final.odb
 FINAL_GDS ?= $(OWN_RESULTS)/6_final.gds
@@ -11,12 +11,12 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 OWN_KIT = $(PDK_ROOT)/ihp-sg13g2
 OWN_OPENROAD = openroad -threads 2 -no_init -no_splash -exit
-OWN_SRAM_MODELS = $(foreach macro,RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist,\
+OWN_SRAM_MODELS = $(foreach macro,$(MACROS) RM_IHPSG13_1P_core_behavioral_bm_bist,\
   $(OWN_KIT)/libs.ref/sg13g2_sram/verilog/$(macro).v)
 
 .PHONY: own-checks own-bad own-scan-shift own-scan-shift-bad own-four-state own-four-state-bad \
   own-clock-tree own-clock-tree-bad own-no-topmetal2 own-no-topmetal2-bad own-current-density own-current-density-bad \
-  own-flow-results own-flow-results-bad layer-rc
+  own-flow-results own-flow-results-bad layer-rc margins
 
 own-checks: own-scan-shift own-four-state own-clock-tree own-no-topmetal2 own-current-density own-flow-results
 own-bad: own-scan-shift-bad own-four-state-bad own-clock-tree-bad own-no-topmetal2-bad own-current-density-bad \
@@ -121,38 +121,70 @@ own-clock-tree-bad:
 	  CLOCK_MODES=func CLOCK_CORNERS=slow $(OWN_CLOCK_TREE) $(PLACED) $(OWN_BUILD)/clock_tree_bad)
 
 # FLOW RESULTS
-# The flow's global-route estimate against the sign-off extraction, both timed with
-# the functional constraints at the slow corner, and the layer table on the routed wires.
+# The first result times the final database twice with the functional constraints at
+# the slow corner, once with the layer table's values on its routed wires and once
+# with the sign-off extraction. The second holds the global-route estimate against
+# the extraction.
 OWN_TECH ?= build/flow/tech
 GLOBAL_ROUTED_ODB ?= $(OWN_RESULTS)/5_1_grt.odb
 FINAL_DEF ?= $(OWN_RESULTS)/6_final.def
 OWN_DUMP = $(OWN_BUILD)/flow_results
+OWN_RCX_RULES = $(OWN_KIT)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 OWN_FLOW_RESULTS = python3 scripts/own_flow_results.py --layer-rc flow/tech/layer_rc.tsv \
-  --margin $$(sed -n "s/^export GRT_SETUP_MARGIN = //p" flow/config.mk)
+  --margin $$(sed -n "s/^export GRT_SETUP_MARGIN = //p" flow/flow.mk)
+# Two nets whose segments the table SPEF's log lists value by value.
+OWN_TABLE_CHECK_NETS ?= _00000_ net15677
 
 $(OWN_DUMP)/global_route/endpoints.tsv: $(GLOBAL_ROUTED_ODB)
 	mkdir -p $(@D)
-	ODB=$< SDC=constraints/func.sdc TECH_DIR=$(OWN_TECH) OUT=$(@D) $(OWN_OPENROAD) flow/parasitics_dump.tcl
+	ODB=$< SDC=$(FUNC_SDC) TECH_DIR=$(OWN_TECH) OUT=$(@D) $(OWN_OPENROAD) flow/parasitics_dump.tcl
 
 $(OWN_DUMP)/extracted/endpoints.tsv: $(FINAL_ODB) $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 	mkdir -p $(@D)
-	ODB=$< SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SDC=constraints/func.sdc TECH_DIR=$(OWN_TECH) \
+	ODB=$< SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SDC=$(FUNC_SDC) TECH_DIR=$(OWN_TECH) \
 	  OUT=$(@D) $(OWN_OPENROAD) flow/parasitics_dump.tcl
 
-own-flow-results: $(OWN_DUMP)/global_route/endpoints.tsv $(OWN_DUMP)/extracted/endpoints.tsv
-	$(OWN_FLOW_RESULTS) --global-route $(OWN_DUMP)/global_route --extracted $(OWN_DUMP)/extracted --def $(FINAL_DEF)
+$(OWN_DUMP)/table/table.spef: $(FINAL_ODB) flow/tech/layer_rc.tsv flow/table_parasitics.tcl
+	mkdir -p $(@D)
+	ODB=$< LAYER_RC=flow/tech/layer_rc.tsv RCX_RULES=$(OWN_RCX_RULES) SPEF=$@ \
+	  CHECK_NETS="$(OWN_TABLE_CHECK_NETS)" $(OWN_OPENROAD) flow/table_parasitics.tcl > $(@D)/table_parasitics.log
+	grep -q "^table values on" $(@D)/table_parasitics.log
+
+$(OWN_DUMP)/table/endpoints.tsv: $(OWN_DUMP)/table/table.spef
+	ODB=$(FINAL_ODB) SPEF=$< SDC=$(FUNC_SDC) TECH_DIR=$(OWN_TECH) OUT=$(@D) \
+	  $(OWN_OPENROAD) flow/parasitics_dump.tcl
+
+own-flow-results: $(OWN_DUMP)/global_route/endpoints.tsv $(OWN_DUMP)/extracted/endpoints.tsv \
+  $(OWN_DUMP)/table/endpoints.tsv
+	$(OWN_FLOW_RESULTS) --global-route $(OWN_DUMP)/global_route --extracted $(OWN_DUMP)/extracted \
+	  --table $(OWN_DUMP)/table --def $(FINAL_DEF)
 
 own-flow-results-bad:
 	$(call own_expect_failure,flow_results_bad,tests/cases/own_flow_results_bad.expected,\
 	  $(OWN_FLOW_RESULTS) --global-route tests/cases/own_flow_results_bad/global_route \
-	  --extracted tests/cases/own_flow_results_bad/extracted --def tests/cases/own_flow_results_bad/routed.def)
+	  --extracted tests/cases/own_flow_results_bad/extracted --table tests/cases/own_flow_results_bad/table \
+	  --def tests/cases/own_flow_results_bad/routed.def)
+
+# STAGE MARGINS
+# Setup slack of each stage's own estimate against sign-off, from which the margins
+# in flow/flow.mk are derived (placement with ideal clocks, the clock tree on placement
+# parasitics, global routing on its routes).
+margins: $(OWN_DUMP)/global_route/endpoints.tsv $(OWN_DUMP)/extracted/endpoints.tsv
+	mkdir -p $(OWN_DUMP)/placed $(OWN_DUMP)/clocked
+	ODB=$(OWN_RESULTS)/3_place.odb STAGE=placed SDC=$(FUNC_SDC) TECH_DIR=$(OWN_TECH) OUT=$(OWN_DUMP)/placed \
+	  $(OWN_OPENROAD) flow/parasitics_dump.tcl
+	ODB=$(OWN_RESULTS)/4_cts.odb STAGE=clocked SDC=$(FUNC_SDC) TECH_DIR=$(OWN_TECH) OUT=$(OWN_DUMP)/clocked \
+	  $(OWN_OPENROAD) flow/parasitics_dump.tcl
+	python3 flow/stage_moves.py --signoff $(OWN_DUMP)/extracted --stage placement=$(OWN_DUMP)/placed \
+	  --stage clock_tree=$(OWN_DUMP)/clocked --stage global_route=$(OWN_DUMP)/global_route
 
 # LAYER TABLE
 # Refits flow/tech/layer_rc.tsv to a routed run's sign-off extraction. Run by hand
 # after a routed run, with LAYER_RC_RUN naming it; the flow then rebuilds from synthesis.
 LAYER_RC_RUN ?= unnamed
 layer-rc: $(OWN_DUMP)/extracted/endpoints.tsv
-	python3 flow/tech/fit_layer_rc.py $(FINAL_DEF) $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
-	  $(OWN_DUMP)/extracted/nets.tsv Via1=20,Via2=20,Via3=20,Via4=20 flow/tech/layer_rc.tsv $(LAYER_RC_RUN) \
-	  > $(OWN_BUILD)/layer_rc.tsv
+	python3 flow/tech/fit_layer_rc.py --def $(FINAL_DEF) --spef $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	  --nets $(OWN_DUMP)/extracted/nets.tsv --via-ohms Via1=20,Via2=20,Via3=20,Via4=20 \
+	  --tech-lef $(OWN_KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef --base flow/tech/layer_rc.tsv \
+	  --run $(LAYER_RC_RUN) > $(OWN_BUILD)/layer_rc.tsv
 	mv $(OWN_BUILD)/layer_rc.tsv flow/tech/layer_rc.tsv

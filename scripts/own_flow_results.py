@@ -42,6 +42,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--global-route", required=True, help="parasitics_dump.tcl output on the global routes")
     parser.add_argument("--extracted", required=True, help="parasitics_dump.tcl output on the sign-off SPEF")
+    parser.add_argument("--table", required=True,
+                        help="parasitics_dump.tcl output on the SPEF that table_parasitics.tcl wrote")
     parser.add_argument("--def", dest="def_path", required=True, help="the routed DEF")
     parser.add_argument("--layer-rc", required=True)
     parser.add_argument("--margin", type=float, required=True, help="setup margin of the global-route repair, ns")
@@ -54,6 +56,8 @@ def main():
     estimated_nets = read_table(os.path.join(args.global_route, "nets.tsv"), "net")
     extracted_ends = read_table(os.path.join(args.extracted, "endpoints.tsv"), "endpoint")
     estimated_ends = read_table(os.path.join(args.global_route, "endpoints.tsv"), "endpoint")
+    table_ends = read_table(os.path.join(args.table, "endpoints.tsv"), "endpoint")
+    worst = sorted(extracted_ends, key=lambda name: float(extracted_ends[name]["slack_ns"]))[:100]
 
     # TABLE ON THE ROUTED WIRES
     capacitance = read_layer_capacitance(args.layer_rc)
@@ -81,17 +85,32 @@ def main():
         failures.append(f"the layer table predicts {routed_share:.1f}% of nets within 10%, "
                         f"under {args.share_target:.0f}%")
 
+    # TABLE ON THE ROUTED WIRES, TIMED
+    moves = []
+    for name in worst:
+        if name not in table_ends:
+            failures.append(f"{name} is among the worst hundred at sign-off but has no slack with the table")
+            continue
+        moves.append((float(extracted_ends[name]["slack_ns"]) - float(table_ends[name]["slack_ns"]), name))
+    if moves:
+        low = min(moves)
+        high = max(moves)
+        print(f"table on routed wires, timed: worst {len(worst)} setup endpoints move by {low[0]:+.3f} to "
+              f"{high[0]:+.3f} ns from the table to the extraction (target {args.move_target:.2f} ns)")
+        for move, name in sorted({low, high}):
+            if abs(move) > args.move_target:
+                failures.append(f"slack of {name} moves {move:+.3f} ns with the table, more than "
+                                f"{args.move_target:.2f} ns")
+
     # GLOBAL-ROUTE ESTIMATE
+    # Reported beside the margins, which must cover it. No target.
     common = [name for name in estimated_nets if name in extracted_nets]
     pairs = [(total_pf(estimated_nets[name]), total_pf(extracted_nets[name])) for name in common]
     ratios = sorted(float(estimated_nets[name]["wire_pf"]) / float(extracted_nets[name]["wire_pf"])
                     for name in common if float(extracted_nets[name]["wire_pf"]) > 0.0)
     print(f"global-route estimate: total capacitance within 10% of extraction for "
-          f"{share_within(pairs, 0.1):.1f}% of {len(pairs)} nets (reported, no target); "
+          f"{share_within(pairs, 0.1):.1f}% of {len(pairs)} nets; "
           f"wire capacitance {ratios[len(ratios) // 2]:.2f} times the extracted at the median")
-
-    # WORST HUNDRED SETUP ENDPOINTS
-    worst = sorted(extracted_ends, key=lambda name: float(extracted_ends[name]["slack_ns"]))[:100]
     moves = []
     for name in worst:
         if name not in estimated_ends:
@@ -99,11 +118,10 @@ def main():
             continue
         moves.append((float(extracted_ends[name]["slack_ns"]) - float(estimated_ends[name]["slack_ns"]), name))
     if moves:
-        move, name = max(moves, key=lambda item: abs(item[0]))
-        print(f"worst {len(worst)} setup endpoints: largest move {move:+.3f} ns from global routing to "
-              f"sign-off, at {name} (target {args.move_target:.2f} ns)")
-        if abs(move) > args.move_target:
-            failures.append(f"slack of {name} moves {move:+.3f} ns, more than {args.move_target:.2f} ns")
+        low = min(moves)
+        high = max(moves)
+        print(f"global-route estimate: worst {len(worst)} setup endpoints move by {low[0]:+.3f} to "
+              f"{high[0]:+.3f} ns from global routing to sign-off (reported, no target)")
 
     # MARGINS
     met = [name for name in estimated_ends if float(estimated_ends[name]["slack_ns"]) >= args.margin]
