@@ -54,3 +54,8 @@ reason = "address, write data and direction are held in the pclk domain from bef
 scheme = "qualified"
 from = ["u_register_file.response_rdata", "u_register_file.response_error"]
 reason = "read data and the error flag are held in the clk domain while acknowledge is high, and the pclk domain captures them only when its synchronized acknowledge is high"
+
+[[extra_bench]]
+top = "accumulator_lane_tb"
+files = ["tb/accumulator_lane_tb.sv"]
+plusargs = ["+test=directed", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
