@@ -182,9 +182,12 @@ margins: $(OWN_DUMP)/global_route/endpoints.tsv $(OWN_DUMP)/extracted/endpoints.
 # Refits flow/tech/layer_rc.tsv to a routed run's sign-off extraction. Run by hand
 # after a routed run, with LAYER_RC_RUN naming it; the flow then rebuilds from synthesis.
 LAYER_RC_RUN ?= unnamed
+LAYER_RC_TIMING_SCALE ?= 1.0
+LAYER_RC_TIMING_RUN ?=
 layer-rc: $(OWN_DUMP)/extracted/endpoints.tsv
 	python3 flow/tech/fit_layer_rc.py --def $(FINAL_DEF) --spef $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	  --nets $(OWN_DUMP)/extracted/nets.tsv --via-ohms Via1=20,Via2=20,Via3=20,Via4=20 \
 	  --tech-lef $(OWN_KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef --base flow/tech/layer_rc.tsv \
-	  --run $(LAYER_RC_RUN) > $(OWN_BUILD)/layer_rc.tsv
+	  --run $(LAYER_RC_RUN) --timing-scale $(LAYER_RC_TIMING_SCALE) --timing-run "$(LAYER_RC_TIMING_RUN)" \
+	  > $(OWN_BUILD)/layer_rc.tsv
 	mv $(OWN_BUILD)/layer_rc.tsv flow/tech/layer_rc.tsv
