@@ -148,3 +148,23 @@ Each row is a fault that a layout run showed in the plan, with the change that f
      - serious
      - Lane 3 is placed in R0 with its pins facing the south region, and its logic takes the band of the south region along its row. Channel B keeps lane 2 and the row buffer. The south region (1.49 mm2) then holds about 0.42 mm2 of cells as synthesized.
      - ``check-floorplan`` (orientation of every macro); run route-5
+   * - L2
+     - Each lane's clock gate was moved to the west end of its channel only when the tree was built, after placement had put its enable logic in the south region. Lane 1's enable net then ran 1.7 mm unbuffered from a ``nand3_1`` (4.2 ns of slew) and missed the gate's setup by 1.37 ns on the tree's global routes (route-7), which the global-route repair had to mend.
+     - minor
+     - The gates are fixed at the channel ends before global placement, so the placer draws the enable logic towards them and placement repair buffers the wire. The enable has a budget of about 7.9 ns in the specification. The four enables keep at least 2.22 ns on the tree's global routes before any timing repair.
+     - run route-10, enable slack at placement, clock tree and global routing
+   * - L3
+     - Hold at the fast corner was +0.071 ns at sign-off (route-8) against a flow margin of 0.1 ns, set by the ``meta_data`` port registers, whose clock arrives up to 0.03 ns after the mean arrival from which the input delays count.
+     - minor
+     - None to the design. The margin covers the 0.03 ns that these paths lose from the global-route estimate to extraction, and the specification now says which endpoints set the figure and why.
+     - sign-off slack check (hold at the fast corner)
+   * - L4
+     - The lane's write-slot forwarding source cannot be reached from the block's ports, since the matcher spaces shots by at least four cycles, so its mutant survives and its cover property is never hit by the block bench.
+     - minor
+     - The logic stays, so that the lane does not rely on the matcher's timing. A lane bench drives the lane directly with an entry returning one slot after its read; it forwards from the write slot in every run and fails on a lane with that source broken. The sign-off mutant check mutates only the flattened block, so the mutant still survives there.
+     - lane bench ``accumulator_lane_tb`` (extra bench of the sign-off configuration)
+   * - L5
+     - Three hooks each put a buffer ahead of a pin with their own code (far clock sinks, skew buffers, SRAM pin cells), and the SRAM hook was named for inputs while it also treats outputs.
+     - minor
+     - One procedure in the flow's netlist hook serves all three, and the SRAM hook is named for macro pins. With that change alone every database to global routing was bit-identical to route-7's.
+     - run grt-5 (global routing on the split flow) against route-7

@@ -154,7 +154,7 @@ Scan replacement comes before the power grid because ``scan_replace`` crashes on
 Placement
 ~~~~~~~~~
 
-Global placement is timing and routability driven, at the block's ``PLACE_DENSITY`` (0.62). ``block/hooks/pins.tcl`` runs again ahead of the ORFS pin placer, so that the ports keep their floorplan positions. After global placement ``block/hooks/scan_chains.tcl`` stitches the chains, with a ``SCAN_PORT_BUFFER`` on each scan port. Repair follows with the slew and capacitance margins, then detailed placement.
+Before global placement, ``block/hooks/clock_gates.tcl`` (``PRE_GLOBAL_PLACE_TCL``) fixes each lane's clock gate on a site at the west end of the channel that its macros face, so that the placer draws the gate's enable logic towards it and the placement repair buffers the long enable wire. Global placement is timing and routability driven, at the block's ``PLACE_DENSITY`` (0.62). ``block/hooks/pins.tcl`` runs again ahead of the ORFS pin placer, so that the ports keep their floorplan positions. After global placement ``block/hooks/scan_chains.tcl`` stitches the chains, with a ``SCAN_PORT_BUFFER`` on each scan port. Repair follows with the slew and capacitance margins, then detailed placement.
 
 ``flow/hooks/check_place.tcl`` closes the stage and stops it on any of these:
 
@@ -166,7 +166,7 @@ Global placement is timing and routability driven, at the block's ``PLACE_DENSIT
 Clock tree
 ~~~~~~~~~~
 
-The block's ``block/hooks/clock_tree.tcl`` prepares the tree. It places each lane's clock gate at the west end of the channel that its macros face, and takes the macros' clock pins off their nets. The tree builder then runs with ``CTS_ARGS`` from ``flow/back_end.mk``:
+The block's ``block/hooks/clock_tree.tcl`` prepares the tree. It puts each lane's clock gate back where ``clock_gates.tcl`` fixed it, in case a stage moved it, and takes the macros' clock pins off their nets. The tree builder then runs with ``CTS_ARGS`` from ``flow/back_end.mk``:
 
 - root buffer ``sg13g2_buf_16``, inner levels and leaves ``sg13g2_buf_8``, whose input loads its driver half as much;
 - leaf clusters of at most eight sinks within 60 um, because the kit's Liberty limits every net to a fanout of 8, clock nets included;
@@ -247,12 +247,18 @@ The margins stand together in ``flow/flow.mk``. Each stage must leave its margin
 Refitting the margins
 ~~~~~~~~~~~~~~~~~~~~~
 
-``make own-flow-results`` on a routed run with its sign-off extraction reports the endpoints that met the global-route margin but fail at sign-off, and the slack move of the worst hundred setup endpoints. No endpoint of route-7 or route-8 that met the margin failed at sign-off.
+``make margins`` on a routed run with its sign-off extraction times the placed database with ideal clocks and placement parasitics, the clocked database with propagated clocks and placement parasitics, and the globally routed database on its routes, all with the functional constraints at the slow corner (``flow/parasitics_dump.tcl`` with ``STAGE``), and prints with ``flow/stage_moves.py`` how the slack of the worst hundred endpoints at sign-off moves from each stage, and the largest loss of any endpoint within 1 ns of failing at that stage. A stage's margin must cover the loss that later stages do not repair. Global routing is the last repair, so its margin must exceed the largest loss from global routing to sign-off. ``make own-flow-results`` then holds the result, since it fails when an endpoint that met the global-route margin fails at sign-off. The figures of the present margins are derived in *Spectrum accumulator specification* (Flow margins).
 
 Layer table
 -----------
 
-The flow estimates parasitics from the per-layer resistance and capacitance in ``flow/tech/layer_rc.tsv``. ``make layer-rc LAYER_RC_RUN=NAME`` refits it to a routed run and its sign-off extraction at the slow corner. ``flow/tech/fit_layer_rc.py`` reads the routed wires and the extracted nets and writes a new table, which keeps the rows that the run cannot fit. The new table replaces the old one, and the flow then rebuilds from synthesis.
+The flow estimates parasitics from one resistance and one capacitance per micron of centre line for each routing layer, and one resistance per cut for each via, in ``flow/tech/layer_rc.tsv``. ``flow/tech/setup.tcl`` turns the table into ``set_layer_rc`` commands. ``make layer-rc LAYER_RC_RUN=NAME`` refits it to a routed run and its sign-off extraction at the slow corner, and the flow then rebuilds from synthesis. ``flow/tech/fit_layer_rc.py`` works in three steps:
+
+#. It reads each signal net's routed length on every layer from the final DEF, and each net's pin and extracted wire capacitance from ``flow/parasitics_dump.tcl`` on the sign-off SPEF. The DEF lengths agree with the router's own (``drt::route_layer_lengths``) within 0.3 um a net (route-7).
+#. The capacitance per layer is the set that puts the most nets within 10% of their extracted total, found by a search that starts from a bounded least-squares fit of the relative error. The resistance per layer is a least-squares fit to each net's extracted resistance less its vias. A layer without routed signal wire takes the technology LEF's sheet resistance and plate and edge capacitance.
+#. ``LAYER_RC_TIMING_SCALE`` multiplies the fitted capacitance. It is found on a run built with the table, by timing the worst hundred setup endpoints with the table's values on the routed wires and with the extraction (``make own-flow-results``), and taking the factor that centres their slack move on zero. Each 3% of scale shifts the move by about 0.08 ns.
+
+``flow/table_parasitics.tcl`` writes the SPEF with the table's values on the routed wires. OpenRCX builds the RC tree with one resistor per shape, and the script then sets each wire's resistance and capacitance from the table and each via's resistance, and clears the coupling capacitance. ``CHECK_NETS`` prints the values of chosen nets segment by segment. OpenRCX's own ``extract_parasitics -lef_rc`` stops with a segmentation fault in OpenROAD 26Q2.
 
 Starting a new block
 --------------------

@@ -263,9 +263,36 @@ As built (run route-7), the lanes' clock gates sit at the west ends of their cha
 Flow margins
 ~~~~~~~~~~~~
 
-Each stage repairs setup to a margin that covers what the later stages add: 0.6 ns at placement, 0.3 ns after the clock tree and 0.2 ns after global routing, with a hold margin of 0.1 ns and 20% on slew and capacitance. Every net is repaired to 1.2 ns of slew, well inside the cells' own 2.5 ns. After global routing, design rules are repaired once more, and every SRAM pin at risk gets a cell beside it: a delay cell on an input with less than 0.25 ns of hold slack at the fast corner, a buffer on an input over 80% of the 0.595 ns slew limit, and a buffer on an output whose net exceeds 38 fF of its 64 fF limit. The SRAM data pins lose up to 0.15 ns of hold slack from the global-route estimate to sign-off (run route-6).
+Each stage has a setup margin, derived from how far slack moves from that stage's own estimate to sign-off. ``make margins`` prints the moves of a routed run, and run route-9 gave:
 
-The per-layer resistance and capacitance table is fitted by ``flow/tech/fit_layer_rc.py`` to the total net capacitance of a routed run's OpenRCX extraction (``make layer-rc``). The table in use comes from route-4. On the routed wires of route-7 it predicts 84.1% of signal nets within 10%, against the nine in ten that the flow must reach, because nets over 300 um spread with their coupling. Global routing gives a net 1.46 times its extracted wire capacitance at the median, so slack grows from global routing to sign-off (by up to 0.611 ns over the worst hundred setup endpoints of route-7, against 0.3 ns), and no endpoint that met the global-route margin failed at sign-off.
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, estimate
+     - Worst hundred endpoints at sign-off, move from the stage
+     - Margin
+   * - placement, ideal clocks and placement parasitics
+     - -3.17 to +0.34 ns, median -0.58 ns
+     - 0.6 ns
+   * - clock tree, propagated clocks and placement parasitics
+     - -2.78 to +0.52 ns, median -0.32 ns
+     - 0.3 ns
+   * - global routing, its own routes
+     - -0.19 to +0.86 ns, median +0.57 ns
+     - 0.2 ns
+
+The placement and clock-tree margins are the median loss of the worst hundred, rounded up, and a stage that leaves them is judged fit to go on. Repair against them is left to global routing. Their largest losses, up to 3.2 ns, are lane 3's address and command registers, where global routing adds hold cells, and these keep over 0.5 ns of setup slack at sign-off. Global routing repairs setup to its margin. Of the 226 endpoints within 1 ns of failing there, none lost more than 0.16 ns by sign-off, so 0.2 ns covers them, and no endpoint that met the margin failed at sign-off (own flow-results check). The global-route estimate gives a net 1.48 times its extracted wire capacitance at the median. This comes from the global router's geometry and not from the layer table, which gives 0.96 of the extraction on the routed wires. Nets under 10 um get 2.4 times their routed length from global cells, and nets over 300 um 1.0 times (route-7).
+
+Hold is repaired to a margin of 0.1 ns at the fast corner on global routes. At sign-off the worst hold slack is set by the port registers of ``meta_data`` (+0.067 ns in route-9, +0.071 ns in route-8), whose minimum input delay of 0 counts from the mean clock arrival while their own clock arrives up to 0.03 ns later, then by the readout's row buffer fed from lane 3 and by ``delay_correction``'s queue entries. They lose about 0.03 ns from the estimate to extraction, which the margin covers. The SRAM data pins lose up to 0.15 ns, so each pin under 0.25 ns of hold slack gets a delay cell of its own. Slew and capacitance are repaired with 20% in hand, and every net to 1.2 ns of slew, well inside the cells' own 2.5 ns. After global routing, design rules are repaired once more, and every SRAM pin at risk gets a cell beside it: a delay cell on an input with less than 0.25 ns of hold slack at the fast corner, a buffer on an input over 80% of the 0.595 ns slew limit, and a buffer on an output whose net exceeds 38 fF of its 64 fF limit.
+
+The lanes' clock gates are fixed at the west ends of their channels before global placement, so that the placer draws their enable logic towards them and placement buffers the enable wire from the south region. With the gate moved there only at the clock tree, the enable net of lane 1 ran 1.7 mm unbuffered, and its slack on the tree's global routes was -1.37 ns (route-7) before the global-route repair. Fixed before placement, the four enables keep at least 5.35 ns at placement, 3.83 ns on the tree and 2.22 ns on its global routes (run route-10).
+
+Layer table
+~~~~~~~~~~~
+
+The flow estimates every net from one resistance and one capacitance per micron of each routing layer, in ``flow/tech/layer_rc.tsv``. ``flow/tech/fit_layer_rc.py`` fits them to a routed run's OpenRCX extraction at the slow corner (``make layer-rc``). The capacitance is the per-layer set that puts the most signal nets within 10% of their extracted total, found by a search that starts from a bounded least-squares fit. A layer that carries no signal wire in the run (Metal1, since signals use Metal2 to Metal5) takes the technology LEF's values. The table in use was fitted on route-7 and scaled by 1.048, the factor that centres the slack move of the worst hundred setup endpoints between the table and the extraction of route-9. Those endpoints sit in the lane channels, where the long nets extract 15 to 22% heavier than the table. Scaled, the table predicts 83.7% of route-9's nets within 10% against 84.6% unscaled, and moves the worst hundred by -0.23 to +0.23 ns against -0.35 to +0.12 ns.
+
+No table of one value per layer reaches the nine in ten nets that the flow results ask for. The extracted capacitance per micron of segments over 20 um on one layer spreads from 98 to 214 aF on Metal4 (10th to 90th percentile, route-7), with the neighbouring wires, and a search over the four layers' values found none above 84.8% on route-7.
 
 Budgets
 -------
@@ -297,6 +324,9 @@ Budgets
    * - APB ports
      - 20 - 8 - 0.6
      - 11.4 ns
+   * - lane clock-gate enable
+     - 9.708 - 0.3 (uncertainty) - 1.3 (the gate's clock pin at the trunk's end, ahead of the leaves that launch the enable) - 0.2 (gate setup)
+     - about 7.9 ns for the launching register, the enable logic and up to 1.7 mm of buffered wire from the south region
    * - bin index
      - registered at ``delay_correction`` and again in each lane and in ``bin_statistics``
      - about 1.4 ns of wire and buffering, no logic

@@ -33,7 +33,7 @@ close $out
 # ENDPOINTS
 set out [open $::env(OUT)/endpoints.tsv w]
 puts $out "endpoint\tslack_ns"
-foreach path [find_timing_paths -path_delay max -slack_max 3.0 -group_path_count 1000000 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay max -slack_max 6.0 -group_path_count 1000000 -endpoint_path_count 1] {
   puts $out [format "%s\t%.4f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
 }
 close $out
