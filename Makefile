@@ -170,7 +170,8 @@ ci:
 
 # FULL SIGN-OFF
 # Runs outside CI. From a clean checkout it first builds every stage to the GDS,
-# then runs the sign-off command and the own checks, which read its results.
+# then runs the sign-off command and the own checks, which read its results, and
+# builds and reads back the hand-off views.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 signoff: $(GDS)
@@ -179,6 +180,8 @@ signoff: $(GDS)
 	  $(SIGNOFF_FLAGS) | tee build/signoff.log || status=1; \
 	$(MAKE) --no-print-directory -k OWN_RESULTS=$(RESULTS) OWN_LOGS=$(LOGS) \
 	  SCAN_ODB=$(FINAL) own-checks || status=1; \
+	$(MAKE) --no-print-directory -j 3 views || status=1; \
+	$(MAKE) --no-print-directory views-bad || status=1; \
 	exit $$status
 
 clean-flow:
@@ -188,6 +191,9 @@ clean-flow:
 # The checks that the sign-off command does not make. CI runs those that need no layout
 # beyond placement, and every check once on its known fault.
 include scripts/checks.mk
+
+# HAND-OFF VIEWS
+include flow/views.mk
 
 own-ci: $(PLACED)
 	$(MAKE) --no-print-directory own-scan-shift own-four-state
