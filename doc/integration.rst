@@ -1,0 +1,436 @@
+Spectrum accumulator integration notes
+======================================
+
+The spectrum accumulator is a hard block of the FEL data-reduction chip, placed four times, once per spectrometer channel. It is one flat level, ``spectrum_accumulator``, on IHP SG13G2, with eight SRAM macros, a core clock ``clk`` at 103 MHz and an APB clock ``pclk`` at 50 MHz. The function and the ports are specified in the *Spectrum accumulator interface*, and the structure and budgets in the *Spectrum accumulator specification*.
+
+The figures come from run route-7, the routed database of the flow at 6d8b28b with the RTL frozen at b2f0106. Run route-8 rebuilt the same flow and RTL from a clean checkout and gave the same setup and hold slacks to the picosecond. Route-7's sign-off ran only its slack, clock and electrical checks, and the power and IR figures below are therefore route-8's. Each table names its run.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the routed block into ``build/views/``. It reads the final database and GDS of the flow, and ``make gds`` must have run first. The corners are those of sign-off: slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in ``build/views/``
+     - Contents
+   * - GDS
+     - ``spectrum_accumulator.gds``
+     - the final layout, SRAM macros included
+   * - LEF abstract
+     - ``spectrum_accumulator.lef``
+     - outline on the ``CoreSite`` grid, signal pins, supply pins on TopMetal1, obstructions over the whole die on Metal1 to TopMetal1
+   * - Liberty, mode ``func``
+     - ``spectrum_accumulator.CORNER.lib``
+     - setup and hold of each input, clock to output, clock insertion of ``clk`` and ``pclk``, supply pins
+   * - logical netlist
+     - ``spectrum_accumulator.v``
+     - the routed netlist without fill cells
+   * - netlist with supply pins
+     - ``spectrum_accumulator.pg.v``
+     - the same, with ``VDD`` and ``VSS`` on every cell and macro
+   * - SPEF
+     - ``spectrum_accumulator.CORNER.spef``
+     - OpenRCX with the kit's rules, capacitance scaled by 1.12 at slow and 0.88 at fast as at sign-off
+   * - standalone SDC, modes ``func`` and ``shift``
+     - ``spectrum_accumulator.MODE.CORNER.sdc``
+     - the block's constraints with numeric port delays from the clock edge at the port
+
+Every view is read back by the tool that integration uses, and ``make views`` stops when one does not match:
+
+- KLayout reads the GDS, which must have the one top cell and each macro with exactly the kit's geometry.
+- OpenROAD reads the abstract with the kit's LEF. Its pins must have the layout's shapes, each interface must sit on its specified edge, the supply pins must be on TopMetal1 alone, and the obstructions must cover the block on Metal1 to TopMetal1 and name no TopMetal2.
+- OpenSTA times the logical netlist with its SPEF under the standalone SDC, in each mode at each corner. Every port must get the slack of the constraints as signed off, within 1 ps.
+- OpenSTA and Yosys read the Liberty model, which must have exactly the netlist's ports, with ``clk`` and ``pclk`` as clock pins. The model is then timed in a top of its own under the standalone port budgets. Each port's setup slack at the slow corner and hold slack at the fast corner must match the flat timing of the netlist within 20 ps. The comparison by interface is written to ``port_slacks.tsv``.
+
+The standalone SDC exists because the block's constraints count each port delay from the mean clock arrival at its registers (see Clocks), which a tool without the routed database cannot measure. The view adds the arrival at the reference register to each input delay and takes it from each output delay, the early arrival for minimum delays and the late one for maximum delays. Its header names the reference register and both arrivals.
+
+Outline and orientation
+-----------------------
+
+.. list-table:: Outline (run route-7)
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - die
+     - 1,640.16 um x 2,611.98 um (4.284 mm2), origin at its southwest corner
+   * - core
+     - (10.08, 11.34) to (1,630.08, 2,600.64) um, 1,620.00 um x 2,589.30 um (``CORE_AREA`` of the block's configuration)
+   * - layers used
+     - signals on Metal1 to Metal5, supply straps on TopMetal1, nothing on TopMetal2
+   * - obstructions of the abstract
+     - Metal1 to TopMetal1 over the whole block
+
+The abstract states no symmetry, so it allows R0 only, and the block was built, extracted and checked in R0 only. The chip places all four instances in R0. A mirrored instance would keep each layer in its direction, but we have not checked one. A rotated instance would turn the TopMetal1 straps and the pins across their layers' directions and is not supported.
+
+The chip may route over the block on TopMetal2 only.
+
+Pins
+----
+
+Every signal pin is a rectangle of 0.20 um x 0.72 um that reaches the die edge, on Metal2 on the south edge and on Metal3 on the west and east edges, on the routing tracks of its layer (0.48 um and 0.42 um). The north edge has no pins. Within a group the single-bit ports come first and then the buses from bit 0 up, from south to north on the west and east edges and from west to east on the south edge.
+
+.. list-table:: Pins by edge (run route-7); spans are the pin centres along the edge from the die origin
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Layer
+     - Pins
+     - Span (um)
+     - Pitch (um)
+   * - spectrum (``spec_*``)
+     - west
+     - Metal3
+     - 99
+     - y 1,432.2 to 2,102.1
+     - 6.7 to 7.1
+   * - metadata (``meta_*``)
+     - west
+     - Metal3
+     - 98
+     - y 35.7 to 916.9
+     - 8.8 to 9.2
+   * - readout (``readout_*``)
+     - east
+     - Metal3
+     - 67
+     - y 37.8 to 914.8
+     - 13.0 to 13.4
+   * - clocks and resets
+     - south
+     - Metal2
+     - 4
+     - x 23.0 (``clk``), 28.3 (``rst_n``), 34.1 (``pclk``), 39.4 (``presetn``)
+     - 5.3 to 5.8
+   * - APB (``apb_*``)
+     - south
+     - Metal2
+     - 81
+     - x 45.1 to 487.2
+     - 5.3 to 5.8
+   * - test (``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``)
+     - south
+     - Metal2
+     - 18
+     - x 575.5 to 764.6
+     - 11.0 to 11.5
+
+That is 367 signal pins. The spectrum budget assumes that the frame receiver sits next to the block, beside the spectrum pins on the west edge. The metadata pins lie on the same edge further south, and the readout pins on the east edge opposite them. The clocks, the resets and the APB bus come in at the southwest corner, where the chip's clock root is planned.
+
+Supply
+------
+
+The block's supply pins are its TopMetal1 straps. They are vertical and run the full core height, and the Metal1 rails of the cells reach them by via stacks. Over the macro stack, Metal5 straps join the macros' Metal4 supply pins to TopMetal1. The block has no TopMetal2 and no ring.
+
+.. list-table:: Supply pins (run route-7)
+   :header-rows: 1
+
+   * - Item
+     - ``VDD``
+     - ``VSS``
+   * - straps on TopMetal1
+     - 21
+     - 22
+   * - width
+     - 4.0 um
+     - 4.0 um
+   * - pitch of one net
+     - 75.6 um
+     - 75.6 um
+   * - centre of the first and last strap
+     - x 67.88 and 1,579.88 um
+     - x 30.08 and 1,617.68 um
+   * - extent
+     - y 11.12 to 2,601.27 um
+     - y 10.71 to 2,600.86 um
+   * - neighbour of the other net
+     - ``VSS`` strap 37.8 um west
+     - ``VDD`` strap 37.8 um east
+
+The chip feeds the straps from horizontal TopMetal2 lines that cross every strap of their net and drop onto it with TopVia2, at most 150 um apart for each net. Because the pin covers the whole strap, the feeds can fall anywhere along it.
+
+.. list-table:: Current and static drop at the workload (run route-8)
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - power at the workload, typical corner (estimate)
+     - 64.3 mW
+   * - current per rail, power / 1.2 V (estimate)
+     - 53.6 mA into ``VDD`` and out of ``VSS``
+   * - current per strap, on average
+     - 2.6 mA, against 60 mA allowed by TopMetal1's DC limit
+   * - four instances
+     - 257 mW, 214 mA per rail
+   * - static IR drop in the block, worst rail (estimate)
+     - 0.06% (0.72 mV)
+   * - left to the chip of the 3% limit
+     - 2.94% (35.3 mV)
+   * - drop along a strap fed every 150 um (estimate)
+     - under 0.02 mV
+   * - drop along a strap fed only at its two ends (estimate)
+     - 4.3 mV (0.36%)
+
+The current is the power over the supply voltage, because the sign-off IR analysis reports the power of each rail but not its current. The static drop inside the block is measured with each TopMetal1 strap held at the ideal supply over its full length. The drop along a strap between two TopMetal2 feeds therefore belongs to the chip's share, since the two drops add. The two estimates of that drop are hand calculations with the current spread evenly along the strap, not sign-off figures.
+
+TopMetal2 lines wider than 5 um that run side by side for over 50 um must be 5 um apart (the kit's TM2.bR).
+
+Clocks
+------
+
+``clk`` and ``pclk`` are asynchronous to each other, and each has its own tree inside the block. ``clk`` reaches the core registers and the eight SRAM clock pins through the clock gates, and ``pclk`` reaches the registers of the APB slave.
+
+.. list-table:: Clock insertion and skew (run route-7)
+   :header-rows: 1
+
+   * - Clock, corner
+     - Latest arrival (insertion)
+     - Skew
+     - Mean arrival at the registers
+     - Port registers from the mean
+   * - ``clk``, slow
+     - 2.383 ns
+     - 0.399 ns
+     - 2.110 ns
+     - 0.205 ns
+   * - ``clk``, typical
+     - 1.615 ns
+     - 0.326 ns
+     - 1.352 ns
+     - 0.179 ns
+   * - ``clk``, fast
+     - 1.221 ns
+     - 0.319 ns
+     - 0.931 ns
+     - 0.173 ns
+   * - ``pclk``, slow
+     - 0.550 ns
+     - 0.020 ns
+     - 0.525 ns
+     - 0.011 ns
+   * - ``pclk``, typical
+     - 0.362 ns
+     - 0.019 ns
+     - 0.335 ns
+     - 0.010 ns
+   * - ``pclk``, fast
+     - 0.250 ns
+     - 0.018 ns
+     - 0.224 ns
+     - 0.009 ns
+
+Insertion and skew come from the project's clock-tree check, which takes the late rise arrival at every sink with the 5% derate, on its own extraction with the platform's rules. Its limits are 2.7 ns and 0.6 ns at the slow corner. The mean arrival and the spread of the port registers about it are the sign-off command's, on its extraction at each corner. Modes ``func`` and ``shift`` give the same arrivals.
+
+.. list-table:: Clock pins (run route-7)
+   :header-rows: 1
+
+   * - Pin
+     - Sinks
+     - Load on the chip's driver at the slow corner
+     - Driver in the constraints
+   * - ``clk``
+     - 5,635, eight of them SRAM clock pins, behind 29 clock gates
+     - 0.22 pF (three ``sg13g2_buf_16`` inputs and 175 fF of wire)
+     - ``sg13g2_buf_8``
+   * - ``pclk``
+     - 81
+     - 0.061 pF (one ``sg13g2_buf_16`` input and 45 fF of wire)
+     - ``sg13g2_buf_8``
+
+The loads are those of the sign-off extraction.
+
+The block's port delays count from the mean arrival of the clock at its own registers, not from the clock pin. The constraints take the reference from the sign-off command's ``at_mean_arrival``. At each corner, it averages the midpoint of the early and late arrival over every register of the clock, leaving out clock gates and macros. Each port delay then refers to the clock pin of the register nearest that mean.
+
+For the chip this means that a register on the chip's side of an interface must be clocked when the block's registers are, at the block's mean arrival. The chip's tree must therefore reach the block's clock pin earlier than its own interface registers by the mean arrival above (``clk``: 2.110 ns slow, 1.352 ns typical, 0.931 ns fast). Any difference comes out of the port budgets below:
+
+- A chip register that launches into the block and is clocked late loses setup in the block. Clocked early, it loses hold in the block. The inputs' hold assumes that data changes no earlier than the mean arrival (minimum input delay 0), and it has little to spare at the fast corner (see Port budgets).
+- A chip register that captures from the block and is clocked early loses setup on the chip's side.
+
+The Liberty views carry the insertion as the clock-tree path of ``clk`` and ``pclk``, so a chip tree builder that reads macro insertion from Liberty can balance the block's pin against its own registers. The block's mean arrival shrinks by 1.18 ns from the slow to the fast corner, which a chip tree of other cells will not follow exactly. The chip should balance at the slow corner and check hold at the fast corner.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through two-stage synchronizers in every clock domain that they clear. Each reset also clears the APB request and acknowledge handshake in both domains. The effect of each reset is given in the *Spectrum accumulator interface* (Resets), and is summarized here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps running
+     - Minimum length
+   * - ``rst_n`` alone
+     - the core: configuration, counters, status, pipelines, readout and, by the clear that follows, the histograms
+     - the APB side, where ``ID`` and ``LINK_STATUS`` answer and core registers answer with ``apb_pslverr``
+     - 40 ns at the functional clocks, 80 ns in scan shift
+   * - ``presetn`` alone
+     - the APB slave, abandoning a transfer in flight
+     - accumulation, readout, configuration and counters
+     - 40 ns at the functional clocks, 80 ns in scan shift
+   * - both
+     - everything
+     - nothing
+     - 40 ns at the functional clocks, 80 ns in scan shift
+
+The minimum length is two cycles of each clock, because two edges under reset flush both stages of a synchronizer. While ``rst_n`` is low, ``spec_tready``, ``meta_ready`` and ``readout_tvalid`` are low, and while ``presetn`` is low, ``apb_pready`` is low.
+
+After ``rst_n`` rises, the block zeroes every histogram entry (1,024 ``clk`` cycles), discards spectrum beats up to and including the first ``spec_tlast``, and sends one reset marker beat on the readout before any other beat. The marker has ``readout_tlast`` high and ``readout_tdata`` equal to ``{6'd63, 58'd0}``. The receiver must discard the packet that the marker ends, because it may hold the beats of a packet that the reset cut short.
+
+The release of each reset is timed like a data input (see Port budgets). With ``test_mode`` high the synchronizers are bypassed and both resets act directly on the flops.
+
+Test
+----
+
+Every flop is a scan flop, on eight chains. Chains 0 to 6 hold the ``clk`` domain and chain 7 the ``pclk`` domain, and no chain crosses from one domain to the other. Each scan port has its own buffer next to the pin.
+
+.. list-table:: Scan chains (run route-7)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Ports
+     - Flops
+   * - 0
+     - ``clk``
+     - ``scan_in[0]`` to ``scan_out[0]``
+     - 803
+   * - 1
+     - ``clk``
+     - ``scan_in[1]`` to ``scan_out[1]``
+     - 804
+   * - 2
+     - ``clk``
+     - ``scan_in[2]`` to ``scan_out[2]``
+     - 804
+   * - 3
+     - ``clk``
+     - ``scan_in[3]`` to ``scan_out[3]``
+     - 803
+   * - 4
+     - ``clk``
+     - ``scan_in[4]`` to ``scan_out[4]``
+     - 804
+   * - 5
+     - ``clk``
+     - ``scan_in[5]`` to ``scan_out[5]``
+     - 804
+   * - 6
+     - ``clk``
+     - ``scan_in[6]`` to ``scan_out[6]``
+     - 804
+   * - 7
+     - ``pclk``
+     - ``scan_in[7]`` to ``scan_out[7]``
+     - 81
+
+The 5,707 flops are the stitching report of route-7's placement, and the project's scan shift simulation shifted a pattern through all eight chains of route-8's final netlist.
+
+- ``scan_en`` high selects the scan path, holds the clock gates open and holds the SRAMs disabled, which keeps shift from writing the arrays.
+- ``test_mode`` high bypasses the reset synchronizers.
+- Shift (mode ``shift``) runs both clocks at 25 MHz from their own pins, with ``scan_en`` and ``test_mode`` high. There is no clock mux in the block.
+- In functional operation both ``scan_en`` and ``test_mode`` must be held low. The functional constraints assume them constant.
+
+Port budgets
+------------
+
+The budgets are the specification's targets for the chip's side of each interface, at the slow corner with 5% on-chip variation. Every delay counts from the mean clock arrival at the block's registers (see Clocks). Setup uncertainty is 0.3 ns on ``clk`` and 0.6 ns on ``pclk``, and hold uncertainty is 50 ps on both. The constraints drive every input but the clocks with an ``sg13g2_buf_4``, drive ``clk`` and ``pclk`` with an ``sg13g2_buf_8``, and load every output with 20 fF. A chip driver that is weaker, or a longer wire to the pin, must be timed with the views.
+
+.. list-table:: Port budgets in mode ``func``, with the worst port slack of run route-7 (setup at slow, hold at fast)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max and min
+     - Output delay, max and min
+     - Setup slack
+     - Hold slack
+   * - ``spec_tvalid``, ``spec_tlast``, ``spec_tdata``, ``spec_tuser`` in, ``spec_tready`` out
+     - ``clk``
+     - 3.9 ns, 0
+     - 3.9 ns, 0
+     - 2.559 ns
+     - 0.112 ns
+   * - ``meta_valid``, ``meta_data`` in, ``meta_ready`` out
+     - ``clk``
+     - 4.9 ns, 0
+     - 4.9 ns, 0
+     - 2.085 ns
+     - 0.071 ns
+   * - ``readout_tready`` in, ``readout_tvalid``, ``readout_tlast``, ``readout_tdata`` out
+     - ``clk``
+     - 4.4 ns, 0
+     - 4.4 ns, 0
+     - 1.555 ns
+     - 0.165 ns
+   * - APB
+     - ``pclk``
+     - 8.0 ns, 0
+     - 8.0 ns, 0
+     - 7.878 ns
+     - 0.128 ns
+   * - ``rst_n``
+     - ``clk``
+     - 3.883 ns (40%), 0
+     -
+     - 2.793 ns
+     - 0.129 ns
+   * - ``presetn``
+     - ``pclk``
+     - 8.0 ns (40%), 0
+     -
+     - 0.430 ns
+     - 0.130 ns
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 3.883 ns (40%), 0
+     - 3.883 ns (40%), 0
+     - 3.863 ns
+     - 0.128 ns
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 8.0 ns (40%), 0
+     - 8.0 ns (40%), 0
+     - 10.388 ns
+     - 0.099 ns
+
+In mode ``shift`` every port has 40% of the 40 ns period (16 ns) as its maximum delay and 0 as its minimum, against ``clk`` for the core ports and chain 0 to 6, and against ``pclk`` for the APB ports, ``presetn`` and chain 7. Six APB inputs are never read and carry no timing: ``apb_paddr[1:0]`` and ``apb_pwdata[31:26]``.
+
+The tightest budget is the release of ``presetn``, which reaches the ``clk`` side of the handshake's reset synchronizer. It must arrive within 8 ns of the ``pclk`` mean arrival, with 0.430 ns to spare at the slow corner. Hold at the inputs is small at the fast corner on all interfaces. The chip must not clock a register that launches into the block ahead of the block's mean arrival.
+
+Power
+-----
+
+.. list-table:: Power at the workload (run route-8)
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - total, typical corner, mode ``func`` (estimate)
+     - 64.3 mW
+   * - activity
+     - the bench's workload run: 120 shots back to back at ROI 128, then a readout, with ``clk`` at 9.708 ns and ``pclk`` at 20 ns
+
+The activity comes from a simulation without cell delays, so glitch power is left out. The figure is an estimate, because the SRAMs' share comes from the kit's SRAM Liberty.
+
+What was checked and what was not
+---------------------------------
+
+The sign-off command passed every check on route-8, the clean rebuild of route-7's flow and RTL: the bench on RTL and netlists, equivalence, clock-domain crossings, setup and hold in both modes at the three corners with extracted parasitics and 5% OCV, the port budgets and the skew at the port registers, slew, capacitance and fanout, placement, routing, antennas, the power grid and static IR drop, DRC with the kit's deck (no marker) and LVS. The project's own checks passed the scan shift through all eight chains, the four-state reset simulation, the clock tree, the absence of TopMetal2 and the DC current density of every supply segment. On route-7 itself, sign-off ran only its slack, clock and electrical checks. Every item of them passed, and the run failed only on rows of the pending list that route-7 had cleared. The design is not signed off as a whole, because two of the project's flow results, both on the accuracy of the flow's own wire model, are still missed. They do not touch the layout or the views.
+
+Not checked, or resting on models:
+
+- Every figure that rests on the SRAMs is an estimate. The kit's SRAM Liberty and LEF are abstracts, and its fast SRAM model is at -55 C, not -40 C. This covers the read paths, the SRAM pins' hold, the power and the macros' share of the IR drop.
+- ``make views`` has not yet run on a recorded run, so no read-back result is quoted here.
+- No chip-level timing was run, flat or with the Liberty views. ``make views`` times the views only in the block's own context, under its own port constraints.
+- The Liberty views are written for mode ``func`` only, one per corner. Mode ``shift`` is timed with the netlist, SPEF and standalone SDC.
+- A Liberty view holds each input's setup and hold as a single value, measured at the transition of the assumed ``sg13g2_buf_4`` driver, with the block's 5% OCV included and the driver's own delay taken out. The clock to output is a table over the output load, and it and the clock insertion carry no OCV, so the chip derates them like its own cells. The view holds no internal path and no transition or load limit on a pin.
+- No capture mode (``test_mode`` high and ``scan_en`` low) is constrained. Only ``func`` and ``shift`` exist.
+- The IR drop is static, with ideal supplies on the TopMetal1 straps. No dynamic drop was analysed.
+- The abstract carries no antenna figures, and the chip's antenna check does not see the gates behind the block's pins.
+- TopMetal2 is the chip's. Its lines, TopVia2 onto the straps and the spacing rule TM2.bR are checked at chip level.
+- Orientations other than R0 were not checked.
