@@ -38,6 +38,17 @@ def share_within(pairs, tolerance):
     return 100.0 * inside / len(pairs)
 
 
+def slack_moves(worst, estimated_ends, extracted_ends, where, failures):
+    """Sorted moves of the sign-off slack from an estimate, for the worst endpoints."""
+    moves = []
+    for name in worst:
+        if name not in estimated_ends:
+            failures.append(f"{name} is among the worst hundred at sign-off but has no slack {where}")
+            continue
+        moves.append((float(extracted_ends[name]["slack_ns"]) - float(estimated_ends[name]["slack_ns"]), name))
+    return sorted(moves)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--global-route", required=True, help="parasitics_dump.tcl output on the global routes")
@@ -86,18 +97,11 @@ def main():
                         f"under {args.share_target:.0f}%")
 
     # TABLE ON THE ROUTED WIRES, TIMED
-    moves = []
-    for name in worst:
-        if name not in table_ends:
-            failures.append(f"{name} is among the worst hundred at sign-off but has no slack with the table")
-            continue
-        moves.append((float(extracted_ends[name]["slack_ns"]) - float(table_ends[name]["slack_ns"]), name))
+    moves = slack_moves(worst, table_ends, extracted_ends, "with the table", failures)
     if moves:
-        low = min(moves)
-        high = max(moves)
-        print(f"table on routed wires, timed: worst {len(worst)} setup endpoints move by {low[0]:+.3f} to "
-              f"{high[0]:+.3f} ns from the table to the extraction (target {args.move_target:.2f} ns)")
-        for move, name in sorted({low, high}):
+        print(f"table on routed wires, timed: worst {len(worst)} setup endpoints move by {moves[0][0]:+.3f} to "
+              f"{moves[-1][0]:+.3f} ns from the table to the extraction (target {args.move_target:.2f} ns)")
+        for move, name in (moves[0], moves[-1]):
             if abs(move) > args.move_target:
                 failures.append(f"slack of {name} moves {move:+.3f} ns with the table, more than "
                                 f"{args.move_target:.2f} ns")
@@ -111,17 +115,10 @@ def main():
     print(f"global-route estimate: total capacitance within 10% of extraction for "
           f"{share_within(pairs, 0.1):.1f}% of {len(pairs)} nets; "
           f"wire capacitance {ratios[len(ratios) // 2]:.2f} times the extracted at the median")
-    moves = []
-    for name in worst:
-        if name not in estimated_ends:
-            failures.append(f"{name} is among the worst hundred at sign-off but has no slack at global routing")
-            continue
-        moves.append((float(extracted_ends[name]["slack_ns"]) - float(estimated_ends[name]["slack_ns"]), name))
+    moves = slack_moves(worst, estimated_ends, extracted_ends, "at global routing", failures)
     if moves:
-        low = min(moves)
-        high = max(moves)
-        print(f"global-route estimate: worst {len(worst)} setup endpoints move by {low[0]:+.3f} to "
-              f"{high[0]:+.3f} ns from global routing to sign-off (reported, no target)")
+        print(f"global-route estimate: worst {len(worst)} setup endpoints move by {moves[0][0]:+.3f} to "
+              f"{moves[-1][0]:+.3f} ns from global routing to sign-off (reported, no target)")
 
     # MARGINS
     met = [name for name in estimated_ends if float(estimated_ends[name]["slack_ns"]) >= args.margin]
