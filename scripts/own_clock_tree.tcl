@@ -52,7 +52,7 @@ report_worst_slack -max
 
 # CLOCK NETWORK
 # Buffers, inverters and clock gates pass the clock on. Any other cell that
-# the clock reaches is a sink.
+# the clock reaches is a sink, except antenna diodes, which load the net only.
 proc network {port} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
@@ -78,6 +78,7 @@ proc network {port} {
       } elseif {[regexp {^sg13g2_s?lgcp} $master]} {
         incr gates
       }
+      if {[regexp {^sg13g2_antenna} $master]} continue
       if {[regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
