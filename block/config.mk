@@ -24,7 +24,6 @@ export POST_PDN_TCL = $(BLOCK)/hooks/check_macros.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export PRE_IO_PLACEMENT_TCL = $(BLOCK)/hooks/pins.tcl
-export PRE_GLOBAL_PLACE_TCL = $(BLOCK)/hooks/clock_gates.tcl
 export POST_GLOBAL_PLACE_TCL = $(BLOCK)/hooks/scan_chains.tcl
 export SCAN_PORT_BUFFER = sg13g2_buf_2
 

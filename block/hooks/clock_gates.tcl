@@ -6,9 +6,10 @@ set block [ord::get_db_block]
 # pins face, beside the corridor that the clock comes up. Left to the placer, a
 # gate sits near its enable logic, which can be across a macro row from the lane's
 # registers, and a clock routed around a row arrives about 1 ns late. The gates
-# are fixed before global placement, so that the placer pulls the enable logic
-# towards them and the placement repair buffers the long enable wire. Moved only
-# at the clock tree, a gate left its enable driver over 1.5 mm away, unbuffered.
+# are moved when the tree is built. Fixed before global placement, they drew the
+# lane's control registers to the channel's end, and lane 3's clock arrived 0.6 ns
+# before the latest sink at sign-off (route-10). The enable wire that the move
+# leaves is buffered by the repair after global routing.
 set regions [stack::regions]
 set channel_of {0 channel_a 1 channel_a 2 channel_b 3 lane_3}
 foreach macro [stack::macros] {

@@ -2,7 +2,6 @@ source [file dirname [info script]]/stack.tcl
 set block [ord::get_db_block]
 
 # LANE CLOCK GATES
-# Placed before global placement, and placed again in case a stage moved them.
 source [file dirname [info script]]/clock_gates.tcl
 detailed_placement
 

@@ -11,7 +11,9 @@
 source flow/hooks/netlist.tcl
 set block [ord::get_db_block]
 set slow [sta::find_scene slow]
-set slew_target [expr {0.5952 * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
+# An SRAM address pin estimated at 0.479 ns extracted at 0.607 ns (route-11), so the
+# target leaves 30% of the limit.
+set slew_target [expr {0.5952 * 0.7}]
 set hold_target 0.25
 set load_target 38e-15
 
