@@ -149,10 +149,10 @@ Each row is a fault that a layout run showed in the plan, with the change that f
      - Lane 3 is placed in R0 with its pins facing the south region, and its logic takes the band of the south region along its row. Channel B keeps lane 2 and the row buffer. The south region (1.49 mm2) then holds about 0.42 mm2 of cells as synthesized.
      - ``check-floorplan`` (orientation of every macro); run route-5
    * - L2
-     - Each lane's clock gate was moved to the west end of its channel only when the tree was built, after placement had put its enable logic in the south region. Lane 1's enable net then ran 1.7 mm unbuffered from a ``nand3_1`` (4.2 ns of slew) and missed the gate's setup by 1.37 ns on the tree's global routes (route-7), which the global-route repair had to mend.
+     - Each lane's clock gate is moved to the west end of its channel when the tree is built, after placement has put its enable logic in the south region. Lane 1's enable net then ran 1.7 mm unbuffered from a ``nand3_1`` (4.2 ns of slew) and missed the gate's setup by 1.37 ns on the tree's global routes (route-7), which the global-route repair mends.
      - minor
-     - The gates are fixed at the channel ends before global placement, so the placer draws the enable logic towards them and placement repair buffers the wire. The enable has a budget of about 7.9 ns in the specification. The four enables keep at least 2.22 ns on the tree's global routes before any timing repair.
-     - run route-10, enable slack at placement, clock tree and global routing
+     - The enable has a budget of about 7.9 ns in the specification. Gates fixed before global placement met it without repair (at least 2.22 ns), but drew lane 3's control registers away and broke skew and hold at sign-off (route-10, route-11). In a run that fixed them right after global placement, with three other changes, the skew step did not converge (cts-6). The gates stay with the tree, and the budget is met after the global-route repair.
+     - runs route-10 and route-12, enable slack at placement, clock tree, global routing and sign-off
    * - L3
      - Hold at the fast corner was +0.071 ns at sign-off (route-8) against a flow margin of 0.1 ns, set by the ``meta_data`` port registers, whose clock arrives up to 0.03 ns after the mean arrival from which the input delays count.
      - minor

@@ -154,7 +154,7 @@ Scan replacement comes before the power grid because ``scan_replace`` crashes on
 Placement
 ~~~~~~~~~
 
-Before global placement, ``block/hooks/clock_gates.tcl`` (``PRE_GLOBAL_PLACE_TCL``) fixes each lane's clock gate on a site at the west end of the channel that its macros face, so that the placer draws the gate's enable logic towards it and the placement repair buffers the long enable wire. Global placement is timing and routability driven, at the block's ``PLACE_DENSITY`` (0.62). ``block/hooks/pins.tcl`` runs again ahead of the ORFS pin placer, so that the ports keep their floorplan positions. After global placement ``block/hooks/scan_chains.tcl`` stitches the chains, with a ``SCAN_PORT_BUFFER`` on each scan port. Repair follows with the slew and capacitance margins, then detailed placement.
+Global placement is timing and routability driven, at the block's ``PLACE_DENSITY`` (0.62). ``block/hooks/pins.tcl`` runs again ahead of the ORFS pin placer, so that the ports keep their floorplan positions. After global placement ``block/hooks/scan_chains.tcl`` stitches the chains, with a ``SCAN_PORT_BUFFER`` on each scan port. Repair follows with the slew and capacitance margins, then detailed placement.
 
 ``flow/hooks/check_place.tcl`` closes the stage and stops it on any of these:
 
@@ -166,7 +166,7 @@ Before global placement, ``block/hooks/clock_gates.tcl`` (``PRE_GLOBAL_PLACE_TCL
 Clock tree
 ~~~~~~~~~~
 
-The block's ``block/hooks/clock_tree.tcl`` prepares the tree. It puts each lane's clock gate back where ``clock_gates.tcl`` fixed it, in case a stage moved it, and takes the macros' clock pins off their nets. The tree builder then runs with ``CTS_ARGS`` from ``flow/back_end.mk``:
+The block's ``block/hooks/clock_tree.tcl`` prepares the tree. It fixes each lane's clock gate on a site at the west end of the channel that its macros face (``block/hooks/clock_gates.tcl``), and takes the macros' clock pins off their nets. The tree builder then runs with ``CTS_ARGS`` from ``flow/back_end.mk``:
 
 - root buffer ``sg13g2_buf_16``, inner levels and leaves ``sg13g2_buf_8``, whose input loads its driver half as much;
 - leaf clusters of at most eight sinks within 60 um, because the kit's Liberty limits every net to a fanout of 8, clock nets included;
