@@ -195,6 +195,56 @@ route.
      - 0
      - 0.755
      - 56.5%
+   * - grt-5
+     - eafac07 (the split alone)
+     - global routing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `route-9 <route-9.rst>`_
+     - 39d65ed, table of eafac07
+     - sign-off timing and layout only (PARTIAL)
+     - +0.449
+     - 0
+     - +0.067
+     - 0
+     - 
+     - 0.752
+     - 56.4%
+   * - `route-10 <route-10.rst>`_
+     - eafac07
+     - whole sign-off (FAIL)
+     - +0.440
+     - 0
+     - -0.033
+     - 0
+     - 0
+     - 0.745
+     - 56.3%
+   * - `route-11 <route-11.rst>`_
+     - 17c50c3
+     - make signoff, stopped in sign-off (FAIL)
+     - 
+     - 
+     - -0.025
+     - 0
+     - 
+     - 
+     - 
+   * - `cts-6 <cts-6.rst>`_
+     - 209a3f3 and working tree
+     - clock tree (stopped)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The runs in short:
 
@@ -237,3 +287,13 @@ The runs in short:
 - route-8 is ``make signoff`` from a clean checkout of d59dbb1. The sign-off command passes every check. Of the
   project's own checks only the flow results miss, on the layer table and on the slack move from global routing to
   sign-off.
+- grt-5 is the flow split into ``flow/`` and ``block/``, with one procedure for the cells put beside pins, run to
+  global routing at 4 threads. Every database from synthesis to global routing is bit-identical to route-7's.
+- route-9 takes the layer table fitted to count the most nets within 10% and judges it after routing: 84.6% of nets,
+  and the worst hundred setup endpoints move by -0.351 to +0.119 ns from the table to the extraction. Scaled by 1.048
+  on the same database, the table moves them by -0.228 to +0.226 ns.
+- route-10 fixes the lane clock gates before global placement. Their enables meet the budget without repair, but
+  lane 3's clock comes early at sign-off: skew 0.631 ns and hold -0.033 ns.
+- route-11 is ``make signoff`` from a clean checkout with the scaled table and route-10's gates. Hold, skew and one
+  SRAM pin's slew miss, and the run was stopped.
+- cts-6 fixes the gates right after global placement, with three other changes. The skew step did not converge.

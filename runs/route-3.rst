@@ -1,5 +1,5 @@
 route-3: fitted layer table, own clock trunk and the second sign-off run
-=======================================================================
+========================================================================
 
 .. image:: routed.png
    :height: 400
