@@ -10,5 +10,5 @@ FUNC_SDC = constraints/func.sdc
 # rerun the stage when one of them changes.
 BLOCK_FLOORPLAN_HOOKS = $(addprefix $(BLOCK)/hooks/,stack.tcl pins.tcl macros.tcl pdn.tcl check_macros.tcl)
 BLOCK_PLACE_HOOKS = $(addprefix $(BLOCK)/hooks/,stack.tcl pins.tcl scan_plan.tcl scan_chains.tcl)
-BLOCK_CTS_HOOKS = $(addprefix $(BLOCK)/hooks/,stack.tcl clock_gates.tcl clock_tree.tcl clock_trunk.tcl)
+BLOCK_CTS_HOOKS = $(addprefix $(BLOCK)/hooks/,stack.tcl clock_tree.tcl clock_trunk.tcl)
 BLOCK_ROUTE_HOOKS =

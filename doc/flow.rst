@@ -166,7 +166,7 @@ Global placement is timing and routability driven, at the block's ``PLACE_DENSIT
 Clock tree
 ~~~~~~~~~~
 
-The block's ``block/hooks/clock_tree.tcl`` prepares the tree. It fixes each lane's clock gate on a site at the west end of the channel that its macros face (``block/hooks/clock_gates.tcl``), and takes the macros' clock pins off their nets. The tree builder then runs with ``CTS_ARGS`` from ``flow/back_end.mk``:
+The block's ``block/hooks/clock_tree.tcl`` prepares the tree. It moves each lane's clock gate to the west end of the channel that its macros face, where the detailed placer legalizes it, and takes the macros' clock pins off their nets. The tree builder then runs with ``CTS_ARGS`` from ``flow/back_end.mk``:
 
 - root buffer ``sg13g2_buf_16``, inner levels and leaves ``sg13g2_buf_8``, whose input loads its driver half as much;
 - leaf clusters of at most eight sinks within 60 um, because the kit's Liberty limits every net to a fanout of 8, clock nets included;

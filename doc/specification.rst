@@ -285,7 +285,7 @@ The placement and clock-tree margins are the median loss of the worst hundred, r
 
 Hold is repaired to a margin of 0.1 ns at the fast corner on global routes. At sign-off the worst hold slack is set by the port registers of ``meta_data`` (+0.067 ns in route-9, +0.071 ns in route-8), whose minimum input delay of 0 counts from the mean clock arrival while their own clock arrives up to 0.03 ns later, then by the readout's row buffer fed from lane 3 and by ``delay_correction``'s queue entries. They lose about 0.03 ns from the estimate to extraction, which the margin covers. The SRAM data pins lose up to 0.15 ns, so each pin under 0.25 ns of hold slack gets a delay cell of its own. Slew and capacitance are repaired with 20% in hand, and every net to 1.2 ns of slew, well inside the cells' own 2.5 ns. After global routing, design rules are repaired once more, and every SRAM pin at risk gets a cell beside it: a delay cell on an input with less than 0.25 ns of hold slack at the fast corner, a buffer on an input over 80% of the 0.595 ns slew limit, and a buffer on an output whose net exceeds 38 fF of its 64 fF limit.
 
-The lanes' clock gates go to the west ends of their channels when the tree is built, after placement has put their enable logic in the south region. The enable then crosses up to 1.7 mm, and its budget of about 7.9 ns (Budgets) is met only after the global-route repair buffers that wire: on the tree's global routes, before repair, lane 1's enable read -1.37 ns in route-7. Fixing the gates before global placement met the budget without repair (at least 2.22 ns on the tree's global routes, route-10), but the gates drew lane 3's control registers to the channel's end, lane 3's clock then arrived 0.6 ns ahead of the latest sink at sign-off, and skew (0.631 ns) and hold (-0.033 ns) failed. In a run that fixed them right after global placement, together with three other changes, the skew step did not converge (insertion 3.68 ns, run cts-6). The gates therefore stay with the tree, and the run record gives the enable slack at each stage.
+The lanes' clock gates go to the west ends of their channels when the tree is built, after placement has put their enable logic in the south region. The enable then crosses up to 1.7 mm, and its budget of about 7.9 ns (Budgets) is met only after the global-route repair buffers that wire: on the tree's global routes, before repair, lane 1's enable read -1.37 ns in route-7. Fixing the gates before global placement met the budget without repair (at least 2.22 ns on the tree's global routes, route-10), but the gates drew lane 3's control registers to the channel's end, lane 3's clock then arrived 0.6 ns ahead of the latest sink at sign-off, and skew (0.631 ns) and hold (-0.033 ns) failed. In a run that fixed them right after global placement, together with three other changes, the skew step did not converge (insertion 3.68 ns, run cts-6). Fixed on a site at the tree, and not legalized by the detailed placer as before, they gave a tree 0.33 ns later on global routes from the same placement (route-13 against route-9). The gates are therefore moved at the tree and legalized, and the run record gives the enable slack at each stage.
 
 Layer table
 ~~~~~~~~~~~

@@ -2,7 +2,27 @@ source [file dirname [info script]]/stack.tcl
 set block [ord::get_db_block]
 
 # LANE CLOCK GATES
-source [file dirname [info script]]/clock_gates.tcl
+# Each lane's clock gate goes to the west end of the channel that its macros'
+# pins face, beside the corridor that the clock comes up. The placer puts them
+# near their enable logic, which can be across a macro row from the lane's
+# registers, and a clock routed around a row arrives about 1 ns late. The enable
+# wire that the move leaves is buffered by the repair after global routing. Fixed
+# on a site instead, before or after placement, the gates gave a tree 0.2 to 0.4 ns
+# later on global routes (route-10 to route-13).
+set regions [stack::regions]
+set channel_of {0 channel_a 1 channel_a 2 channel_b 3 lane_3}
+foreach macro [stack::macros] {
+  lassign $macro inst lane kind
+  if {$kind ne "sum"} continue
+  set gate [$block findInst u_lane$lane.u_clock_gate.u_cell]
+  if {$gate eq "NULL"} { error "lane $lane has no clock gate u_lane$lane.u_clock_gate.u_cell" }
+  lassign [dict get $regions [dict get $channel_of $lane]] bottom top
+  set x [expr {[stack::microns [[$inst getBBox] xMin]] + 2 * $stack::halo_x}]
+  set y [expr {($bottom + $top) / 2 + ($lane % 2 ? -1 : 1) * 2 * $stack::row_height}]
+  $gate setLocation [stack::dbu $x] [stack::dbu $y]
+  $gate setPlacementStatus PLACED
+  puts [format "clock gate of lane %d at (%.1f, %.1f)" $lane $x $y]
+}
 detailed_placement
 
 # SRAM CLOCK PINS
