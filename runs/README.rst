@@ -245,6 +245,26 @@ route.
      - 
      - 
      - 
+   * - `route-12 <route-12.rst>`_
+     - 23ff3dc
+     - make signoff, stopped after the clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `route-13 <route-12.rst>`_
+     - 81a18c1
+     - make signoff, stopped after the clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The runs in short:
 
@@ -297,3 +317,5 @@ The runs in short:
 - route-11 is ``make signoff`` from a clean checkout with the scaled table and route-10's gates. Hold, skew and one
   SRAM pin's slew miss, and the run was stopped.
 - cts-6 fixes the gates right after global placement, with three other changes. The skew step did not converge.
+- route-12 and route-13 move the gates at the tree but fix them on a site. The tree came out 0.33 ns later than
+  route-9's from the same placement, and both runs were stopped.
