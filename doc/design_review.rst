@@ -151,10 +151,10 @@ Each row is a fault that a layout run showed in the plan, with the change that f
    * - L2
      - Each lane's clock gate is moved to the west end of its channel when the tree is built, after placement has put its enable logic in the south region. Lane 1's enable net then ran 1.7 mm unbuffered from a ``nand3_1`` (4.2 ns of slew) and missed the gate's setup by 1.37 ns on the tree's global routes (route-7), which the global-route repair mends.
      - minor
-     - The enable has a budget of about 7.9 ns in the specification. Gates fixed before global placement met it without repair (at least 2.22 ns), but drew lane 3's control registers away and broke skew and hold at sign-off (route-10, route-11). In a run that fixed them right after global placement, with three other changes, the skew step did not converge (cts-6), and fixed on a site at the tree they gave a tree 0.33 ns later (route-13). The gates are moved at the tree and legalized, and the budget is met after the global-route repair.
+     - The enable has a budget of about 7.9 ns in the specification. Gates fixed before global placement met it without repair (at least 2.22 ns), but drew lane 3's control registers away and broke skew and hold at sign-off (route-10, route-11). In a run that fixed them right after global placement, with three other changes, the skew step did not converge (cts-6), and fixed on a site at the tree they gave a tree 0.33 ns later (route-13). The gates are moved at the tree and legalized. In the release run route-14 the four enables met the budget without repair at every stage (at least 2.67 ns on the tree's global routes), and where a placement leaves them short, as in route-7, the global-route repair mends them.
      - runs route-10 and route-14, enable slack at placement, clock tree, global routing and sign-off
    * - L3
-     - Hold at the fast corner was +0.071 ns at sign-off (route-8) against a flow margin of 0.1 ns, set by the ``meta_data`` port registers, whose clock arrives up to 0.03 ns after the mean arrival from which the input delays count.
+     - Hold at the fast corner was +0.071 ns at sign-off (route-8, +0.060 ns in route-14) against a flow margin of 0.1 ns, set by the ``meta_data`` port registers, whose clock arrives up to 0.03 ns after the mean arrival from which the input delays count.
      - minor
      - None to the design. The margin covers the 0.03 ns that these paths lose from the global-route estimate to extraction, and the specification now says which endpoints set the figure and why.
      - sign-off slack check (hold at the fast corner)

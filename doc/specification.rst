@@ -263,34 +263,38 @@ As built (run route-7), the lanes' clock gates sit at the west ends of their cha
 Flow margins
 ~~~~~~~~~~~~
 
-Each stage has a setup margin, derived from how far slack moves from that stage's own estimate to sign-off. ``make margins`` prints the moves of a routed run, and run route-9 gave:
+Each stage has a setup margin, derived from how far slack moves from that stage's own estimate to sign-off. ``make margins`` prints the moves of a routed run, and the release run route-14 gave:
 
 .. list-table::
    :header-rows: 1
 
    * - Stage, estimate
      - Worst hundred endpoints at sign-off, move from the stage
+     - Largest loss within 1 ns of failing at the stage
      - Margin
    * - placement, ideal clocks and placement parasitics
-     - -3.17 to +0.34 ns, median -0.58 ns
+     - -0.55 to +0.16 ns, median -0.34 ns
+     - 0.36 ns (6 endpoints)
      - 0.6 ns
    * - clock tree, propagated clocks and placement parasitics
-     - -2.78 to +0.52 ns, median -0.32 ns
+     - -0.39 to +0.32 ns, median -0.05 ns
+     - none lost (13 endpoints)
      - 0.3 ns
    * - global routing, its own routes
-     - -0.19 to +0.86 ns, median +0.57 ns
+     - +0.17 to +0.94 ns, median +0.64 ns
+     - none lost (254 endpoints)
      - 0.2 ns
 
-The placement and clock-tree margins are the median loss of the worst hundred, rounded up, and a stage that leaves them is judged fit to go on. Repair against them is left to global routing. Their largest losses, up to 3.2 ns, are lane 3's address and command registers, where global routing adds hold cells, and these keep over 0.5 ns of setup slack at sign-off. Global routing repairs setup to its margin. Of the 226 endpoints within 1 ns of failing there, none lost more than 0.16 ns by sign-off, so 0.2 ns covers them, and no endpoint that met the margin failed at sign-off (own flow-results check). The global-route estimate gives a net 1.48 times its extracted wire capacitance at the median. This comes from the global router's geometry and not from the layer table, which gives 0.96 of the extraction on the routed wires. Nets under 10 um get 2.4 times their routed length from global cells, and nets over 300 um 1.0 times (route-7).
+The placement margin covers the largest loss of the worst hundred (0.55 ns), and a placement that leaves it is judged fit to go on. The clock-tree margin covers the median loss and the loss of every endpoint near failing there. Repair against both is left to global routing. In route-9 the placement and tree losses reached 3.2 ns on lane 3's address and command registers, whose paths take hold cells at global routing and keep over 0.5 ns of setup slack at sign-off. Global routing repairs setup to its margin. Every endpoint near failing there gained slack by sign-off in route-14, and in route-9 none lost more than 0.16 ns, so 0.2 ns covers them, and no endpoint that met the margin failed at sign-off (own flow-results check). The global-route estimate gives a net 1.54 times its extracted wire capacitance at the median (route-14). This comes from the global router's geometry and not from the layer table, which gives 0.96 of the extraction on the routed wires: nets under 10 um get 2.4 times their routed length from global cells, and nets over 300 um 1.0 times (route-7).
 
-Hold is repaired to a margin of 0.1 ns at the fast corner on global routes. At sign-off the worst hold slack is set by the port registers of ``meta_data`` (+0.067 ns in route-9, +0.071 ns in route-8), whose minimum input delay of 0 counts from the mean clock arrival while their own clock arrives up to 0.03 ns later, then by the readout's row buffer fed from lane 3 and by ``delay_correction``'s queue entries. They lose about 0.03 ns from the estimate to extraction, which the margin covers. The SRAM data pins lose up to 0.15 ns, so each pin under 0.25 ns of hold slack gets a delay cell of its own. Slew and capacitance are repaired with 20% in hand, and every net to 1.2 ns of slew, well inside the cells' own 2.5 ns. After global routing, design rules are repaired once more, and every SRAM pin at risk gets a cell beside it: a delay cell on an input with less than 0.25 ns of hold slack at the fast corner, a buffer on an input over 80% of the 0.595 ns slew limit, and a buffer on an output whose net exceeds 38 fF of its 64 fF limit.
+Hold is repaired to a margin of 0.1 ns at the fast corner on global routes. At sign-off the worst hold slack is set by the port registers of ``meta_data`` (+0.060 ns in route-14, +0.071 ns in route-8), whose minimum input delay of 0 counts from the mean clock arrival while their own clock arrives up to 0.03 ns later, then by the readout's row buffer fed from lane 3 and by ``delay_correction``'s queue entries. They lose about 0.03 ns from the estimate to extraction, which the margin covers. The SRAM data pins lose up to 0.15 ns, so each pin under 0.25 ns of hold slack gets a delay cell of its own. Slew and capacitance are repaired with 20% in hand, and every net to 1.2 ns of slew, well inside the cells' own 2.5 ns. After global routing, design rules are repaired once more, and every SRAM pin at risk gets a cell beside it: a delay cell on an input with less than 0.25 ns of hold slack at the fast corner, a buffer on an input over 80% of the 0.595 ns slew limit, and a buffer on an output whose net exceeds 38 fF of its 64 fF limit.
 
-The lanes' clock gates go to the west ends of their channels when the tree is built, after placement has put their enable logic in the south region. The enable then crosses up to 1.7 mm, and its budget of about 7.9 ns (Budgets) is met only after the global-route repair buffers that wire: on the tree's global routes, before repair, lane 1's enable read -1.37 ns in route-7. Fixing the gates before global placement met the budget without repair (at least 2.22 ns on the tree's global routes, route-10), but the gates drew lane 3's control registers to the channel's end, lane 3's clock then arrived 0.6 ns ahead of the latest sink at sign-off, and skew (0.631 ns) and hold (-0.033 ns) failed. In a run that fixed them right after global placement, together with three other changes, the skew step did not converge (insertion 3.68 ns, run cts-6). Fixed on a site at the tree, and not legalized by the detailed placer as before, they gave a tree 0.33 ns later on global routes from the same placement (route-13 against route-9). The gates are therefore moved at the tree and legalized, and the run record gives the enable slack at each stage.
+The lanes' clock gates go to the west ends of their channels when the tree is built, after placement has put their enable logic in the south region, and the detailed placer legalizes them there. The enable then crosses up to 1.7 mm against a budget of about 7.9 ns (Budgets). In route-14 the four enables kept at least 5.33 ns at placement, 2.82 ns on the tree with placement parasitics, 2.67 ns on the tree's global routes before any timing repair, and 3.12 ns at sign-off. In route-7, whose placer put lane 1's enable driver further away, that enable read -1.37 ns on the tree's global routes, and the global-route repair mended it. Fixing the gates before global placement met the budget without repair in every run (at least 2.22 ns, route-10), but the gates drew lane 3's control registers to the channel's end, lane 3's clock then arrived 0.6 ns ahead of the latest sink at sign-off, and skew (0.631 ns) and hold (-0.033 ns) failed. In a run that fixed them right after global placement, together with three other changes, the skew step did not converge (insertion 3.68 ns, run cts-6). Fixed on a site at the tree, and not legalized by the detailed placer, they gave a tree 0.33 ns later on global routes from the same placement (route-13 against route-9). The gates are therefore moved at the tree and legalized.
 
 Layer table
 ~~~~~~~~~~~
 
-The flow estimates every net from one resistance and one capacitance per micron of each routing layer, in ``flow/tech/layer_rc.tsv``. ``flow/tech/fit_layer_rc.py`` fits them to a routed run's OpenRCX extraction at the slow corner (``make layer-rc``). The capacitance is the per-layer set that puts the most signal nets within 10% of their extracted total, found by a search that starts from a bounded least-squares fit. A layer that carries no signal wire in the run (Metal1, since signals use Metal2 to Metal5) takes the technology LEF's values. The table in use was fitted on route-7 and scaled by 1.048, the factor that centres the slack move of the worst hundred setup endpoints between the table and the extraction of route-9. Those endpoints sit in the lane channels, where the long nets extract 15 to 22% heavier than the table. Scaled, the table predicts 83.7% of route-9's nets within 10% against 84.6% unscaled, and moves the worst hundred by -0.23 to +0.23 ns against -0.35 to +0.12 ns.
+The flow estimates every net from one resistance and one capacitance per micron of each routing layer, in ``flow/tech/layer_rc.tsv``. ``flow/tech/fit_layer_rc.py`` fits them to a routed run's OpenRCX extraction at the slow corner (``make layer-rc``). The capacitance is the per-layer set that puts the most signal nets within 10% of their extracted total, found by a search that starts from a bounded least-squares fit. A layer that carries no signal wire in the run (Metal1, since signals use Metal2 to Metal5) takes the technology LEF's values. The table in use was fitted on route-7 and scaled by 1.048, the factor that centres the slack move of the worst hundred setup endpoints between the table and the extraction of route-9. Those endpoints sit in the lane channels, where the long nets extract 15 to 22% heavier than the table. On the routed wires of the release run route-14, built with it, the table predicts 83.7% of signal nets within 10%, and moves the worst hundred by -0.05 to +0.25 ns from the table to the extraction. Unscaled, it predicted 84.6% of route-9's nets and moved them by -0.35 to +0.12 ns.
 
 No table of one value per layer reaches the nine in ten nets that the flow results ask for. The extracted capacitance per micron of segments over 20 um on one layer spreads from 98 to 214 aF on Metal4 (10th to 90th percentile, route-7), with the neighbouring wires, and a search over the four layers' values found none above 84.8% on route-7.
 

@@ -265,6 +265,16 @@ route.
      - 
      - 
      - 
+   * - `route-14 <route-14.rst>`_
+     - 8102af2
+     - release 1.0, make signoff from a clean checkout (SIGNOFF PASS)
+     - +0.423
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 0.751
+     - 56.4%
 
 The runs in short:
 
@@ -319,3 +329,6 @@ The runs in short:
 - cts-6 fixes the gates right after global placement, with three other changes. The skew step did not converge.
 - route-12 and route-13 move the gates at the tree but fix them on a site. The tree came out 0.33 ns later than
   route-9's from the same placement, and both runs were stopped.
+- route-14 is release 1.0: ``make signoff`` from a clean checkout of 8102af2, with the gates placed as in route-9 and
+  the scaled table. The sign-off command passes every check, and ``signoff run --release`` too. Of the project's own
+  checks only the layer table's share of nets within 10% misses (83.7%); its slack move holds (-0.052 to +0.249 ns).

@@ -1,5 +1,5 @@
 route-12 and route-13: lane clock gates fixed on a site at the tree (stopped)
-============================================================================
+=============================================================================
 
 Two runs of ``make signoff`` from clean checkouts, both stopped after the clock tree.
 
