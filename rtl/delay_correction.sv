@@ -4,6 +4,7 @@ module delay_correction #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // configuration, stable while words are in flight
   input  logic [23:0] cal_c0,
@@ -34,6 +35,48 @@ module delay_correction #(
   assign edge_position = word[39:24];
   assign arrival       = word[23:0];
 
+  // VALID CHAIN
+  logic stage1_valid;
+  logic stage2_valid;
+  logic stage3_valid;
+  logic stage4_valid;
+  logic stage5_valid;
+  logic stage6_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
+      stage4_valid <= 1'b0;
+      stage5_valid <= 1'b0;
+      stage6_valid <= 1'b0;
+    end else begin
+      stage1_valid <= word_valid;
+      stage2_valid <= stage1_valid;
+      stage3_valid <= stage2_valid;
+      stage4_valid <= stage3_valid;
+      stage5_valid <= stage4_valid;
+      stage6_valid <= stage5_valid;
+    end
+  end
+
+  // PIPELINE CLOCK GATE
+  // The stage registers load in every cycle with the gate open, also behind an empty stage,
+  // because each stage's data is used only with its valid bit.
+  logic pipeline_busy;
+  logic pipeline_clock;
+
+  assign pipeline_busy = word_valid || stage1_valid || stage2_valid || stage3_valid
+                      || stage4_valid || stage5_valid || stage6_valid;
+
+  clock_gate u_pipeline_gate (
+    .clk       (clk),
+    .enable    (pipeline_busy),
+    .scan_en   (scan_en),
+    .gated_clk (pipeline_clock)
+  );
+
   // STAGE 1, C2 * e PARTIAL PRODUCTS AND DELAY BASE
   logic signed [23:0] c2_edge_low;
   logic signed [23:0] c2_edge_high;
@@ -43,21 +86,18 @@ module delay_correction #(
   assign c2_edge_high = 24'(signed'(cal_c2) * signed'({1'b0, edge_position[15:8]}));
   assign base         = 26'(nominal) + 26'(arrival) + 26'(signed'(cal_c0));
 
-  logic               stage1_valid;
   logic        [15:0] stage1_edge;
   logic signed [23:0] stage1_c2_edge_low;
   logic signed [23:0] stage1_c2_edge_high;
   logic signed [25:0] stage1_base;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_clock or negedge rst_n) begin
     if (!rst_n) begin
-      stage1_valid        <= 1'b0;
       stage1_edge         <= '0;
       stage1_c2_edge_low  <= '0;
       stage1_c2_edge_high <= '0;
       stage1_base         <= '0;
     end else begin
-      stage1_valid        <= word_valid;
       stage1_edge         <= edge_position;
       stage1_c2_edge_low  <= c2_edge_low;
       stage1_c2_edge_high <= c2_edge_high;
@@ -74,19 +114,16 @@ module delay_correction #(
                    + 41'(stage1_c2_edge_low)
                    + 41'(signed'({stage1_c2_edge_high, 8'b0}));
 
-  logic               stage2_valid;
   logic        [15:0] stage2_edge;
   logic signed [24:0] stage2_slope;
   logic signed [25:0] stage2_base;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_clock or negedge rst_n) begin
     if (!rst_n) begin
-      stage2_valid <= 1'b0;
       stage2_edge  <= '0;
       stage2_slope <= '0;
       stage2_base  <= '0;
     end else begin
-      stage2_valid <= stage1_valid;
       stage2_edge  <= stage1_edge;
       stage2_slope <= 25'(slope_sum >>> 16);
       stage2_base  <= stage1_base;
@@ -100,19 +137,16 @@ module delay_correction #(
   assign edge_slope_low  = 33'(stage2_slope * signed'({1'b0, stage2_edge[7:0]}));
   assign edge_slope_high = 33'(stage2_slope * signed'({1'b0, stage2_edge[15:8]}));
 
-  logic               stage3_valid;
   logic signed [32:0] stage3_edge_slope_low;
   logic signed [32:0] stage3_edge_slope_high;
   logic signed [25:0] stage3_base;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_clock or negedge rst_n) begin
     if (!rst_n) begin
-      stage3_valid           <= 1'b0;
       stage3_edge_slope_low  <= '0;
       stage3_edge_slope_high <= '0;
       stage3_base            <= '0;
     end else begin
-      stage3_valid           <= stage2_valid;
       stage3_edge_slope_low  <= edge_slope_low;
       stage3_edge_slope_high <= edge_slope_high;
       stage3_base            <= stage2_base;
@@ -126,16 +160,13 @@ module delay_correction #(
                   + 44'(stage3_edge_slope_low)
                   + 44'(signed'({stage3_edge_slope_high, 8'b0}));
 
-  logic               stage4_valid;
   logic signed [27:0] stage4_full;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_clock or negedge rst_n) begin
     if (!rst_n) begin
-      stage4_valid <= 1'b0;
-      stage4_full  <= '0;
+      stage4_full <= '0;
     end else begin
-      stage4_valid <= stage3_valid;
-      stage4_full  <= 28'(full_sum >>> 16);
+      stage4_full <= 28'(full_sum >>> 16);
     end
   end
 
@@ -146,19 +177,16 @@ module delay_correction #(
   assign delay_fits = (stage4_full[27:25] == 3'b000) || (stage4_full[27:25] == 3'b111);
   assign offset     = 27'(signed'(stage4_full[25:0])) - 27'(signed'(bin_origin));
 
-  logic               stage5_valid;
   logic        [25:0] stage5_delay;
   logic        [25:0] stage5_offset;
   logic               stage5_out_of_range;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_clock or negedge rst_n) begin
     if (!rst_n) begin
-      stage5_valid        <= 1'b0;
       stage5_delay        <= '0;
       stage5_offset       <= '0;
       stage5_out_of_range <= 1'b0;
     end else begin
-      stage5_valid        <= stage4_valid;
       stage5_delay        <= stage4_full[25:0];
       stage5_offset       <= offset[25:0];
       stage5_out_of_range <= !delay_fits || offset[26];
@@ -172,21 +200,18 @@ module delay_correction #(
   assign scaled_low  = stage5_offset * bin_scale[7:0];
   assign scaled_high = stage5_offset * bin_scale[15:8];
 
-  logic        stage6_valid;
   logic [25:0] stage6_delay;
   logic [33:0] stage6_scaled_low;
   logic [33:0] stage6_scaled_high;
   logic        stage6_out_of_range;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_clock or negedge rst_n) begin
     if (!rst_n) begin
-      stage6_valid        <= 1'b0;
       stage6_delay        <= '0;
       stage6_scaled_low   <= '0;
       stage6_scaled_high  <= '0;
       stage6_out_of_range <= 1'b0;
     end else begin
-      stage6_valid        <= stage5_valid;
       stage6_delay        <= stage5_delay;
       stage6_scaled_low   <= scaled_low;
       stage6_scaled_high  <= scaled_high;
@@ -236,8 +261,10 @@ module delay_correction #(
     end
   end
 
+  // The entries load only when a word enters or leaves the pipeline, so the pipeline clock
+  // serves them too.
   for (genvar i = 0; i < 4; i++) begin : g_entry
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pipeline_clock or negedge rst_n) begin
       if (!rst_n) begin
         entry_id[i] <= '0;
       end else if (word_valid && id_pointer == 2'(i)) begin
@@ -245,7 +272,7 @@ module delay_correction #(
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pipeline_clock or negedge rst_n) begin
       if (!rst_n) begin
         entry_bin[i]          <= '0;
         entry_delay[i]        <= '0;

@@ -2,6 +2,7 @@
 module metadata_input (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // port
   input  logic        meta_valid,
@@ -19,19 +20,33 @@ module metadata_input (
 );
 
   // INPUT REGISTER
-  // The word register loads every cycle and word_valid marks the cycles that carry a word,
-  // because the correction pipeline never stalls.
+  // word_valid marks the one cycle after a word is taken, because the correction pipeline never
+  // stalls. The word then holds until the next one is taken, and only that cycle uses it.
   logic accept;
+  logic word_clock;
 
   assign accept = meta_valid && meta_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
-      word       <= '0;
     end else begin
       word_valid <= accept;
-      word       <= meta_data;
+    end
+  end
+
+  clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (word_clock)
+  );
+
+  always_ff @(posedge word_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      word <= '0;
+    end else begin
+      word <= meta_data;
     end
   end
 

@@ -4,6 +4,7 @@ module readout_sequencer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [5:0]  row_count,
   output logic        busy,
@@ -40,6 +41,7 @@ module readout_sequencer #(
   logic [4:0]  header_bin;
   logic        header_arriving;
   logic        header_valid;
+  logic        header_clock;
   logic [15:0] header_count;
   logic [41:0] header_sum;
 
@@ -65,6 +67,7 @@ module readout_sequencer #(
   logic        load_any;
   logic [63:0] load_data;
   logic        load_last;
+  logic        output_clock;
   logic        skid_valid;
   logic [63:0] skid_data;
   logic        skid_last;
@@ -149,14 +152,27 @@ module readout_sequencer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       header_valid <= 1'b0;
-      header_count <= '0;
-      header_sum <= '0;
     end else if (header_arriving) begin
       header_valid <= 1'b1;
-      header_count <= stat_count;
-      header_sum <= stat_delay_sum;
     end else if (load_beat && output_header) begin
       header_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_header_gate (
+    .clk       (clk),
+    .enable    (header_arriving),
+    .scan_en   (scan_en),
+    .gated_clk (header_clock)
+  );
+
+  always_ff @(posedge header_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      header_count <= '0;
+      header_sum <= '0;
+    end else begin
+      header_count <= stat_count;
+      header_sum <= stat_delay_sum;
     end
   end
 
@@ -181,19 +197,37 @@ module readout_sequencer #(
     end
   end
 
+  // Each slot runs its clock only for the row that it takes, so its registers need no load
+  // multiplexers.
   for (genvar s = 0; s < 2; s++) begin : g_row
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic        row_clock;
+    logic [31:0] slot_sum [4];
+    logic [47:0] slot_square [4];
+
+    clock_gate u_row_gate (
+      .clk       (clk),
+      .enable    (row_arriving && write_pointer == 1'(s)),
+      .scan_en   (scan_en),
+      .gated_clk (row_clock)
+    );
+
+    always_ff @(posedge row_clock or negedge rst_n) begin
       if (!rst_n) begin
         for (int l = 0; l < 4; l++) begin
-          row_sum[s][l] <= '0;
-          row_square[s][l] <= '0;
+          slot_sum[l] <= '0;
+          slot_square[l] <= '0;
         end
-      end else if (row_arriving && write_pointer == 1'(s)) begin
+      end else begin
         for (int l = 0; l < 4; l++) begin
-          row_sum[s][l] <= lane_read_sum[l];
-          row_square[s][l] <= lane_read_square[l];
+          slot_sum[l] <= lane_read_sum[l];
+          slot_square[l] <= lane_read_square[l];
         end
       end
+    end
+
+    for (genvar l = 0; l < 4; l++) begin : g_lane
+      assign row_sum[s][l] = slot_sum[l];
+      assign row_square[s][l] = slot_square[l];
     end
   end
 
@@ -246,12 +280,8 @@ module readout_sequencer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_valid <= 1'b0;
-      skid_data <= '0;
-      skid_last <= 1'b0;
     end else if (readout_tvalid && !readout_tready && load_any) begin
       skid_valid <= 1'b1;
-      skid_data <= load_data;
-      skid_last <= load_last;
     end else if (readout_tready) begin
       skid_valid <= 1'b0;
     end
@@ -260,19 +290,41 @@ module readout_sequencer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       readout_tvalid <= 1'b0;
+    end else if (!readout_tvalid || readout_tready) begin
+      readout_tvalid <= skid_valid || load_any;
+    end
+  end
+
+  // load_marker is high during reset, so this gate is open then and the output data takes its
+  // reset value even where rst_n starts low without an edge.
+  clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (load_any || skid_valid),
+    .scan_en   (scan_en),
+    .gated_clk (output_clock)
+  );
+
+  always_ff @(posedge output_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_data <= '0;
+      skid_last <= 1'b0;
+    end else if (readout_tvalid && !readout_tready && load_any) begin
+      skid_data <= load_data;
+      skid_last <= load_last;
+    end
+  end
+
+  always_ff @(posedge output_clock or negedge rst_n) begin
+    if (!rst_n) begin
       readout_tdata <= '0;
       readout_tlast <= 1'b0;
     end else if (!readout_tvalid || readout_tready) begin
       if (skid_valid) begin
-        readout_tvalid <= 1'b1;
         readout_tdata <= skid_data;
         readout_tlast <= skid_last;
       end else if (load_any) begin
-        readout_tvalid <= 1'b1;
         readout_tdata <= load_data;
         readout_tlast <= load_last;
-      end else begin
-        readout_tvalid <= 1'b0;
       end
     end
   end

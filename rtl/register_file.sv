@@ -63,6 +63,7 @@ module register_file #(
   logic            readout_request;
   logic            counter_clear;
   logic            config_clk;
+  logic            counter_clk;
   logic [31:0]     read_data;
   logic [7:0][31:0] counters;
 
@@ -137,8 +138,19 @@ module register_file #(
     end
   end
 
+  // READ DATA AND COUNTER CLOCK GATE
+
+  // The gate is also open during reset, so that the counters take their reset values in a
+  // simulation that starts with rst_n already low.
+  clock_gate u_counter_gate (
+    .clk       (clk),
+    .enable    (counter_clear || (|count_event) || strobe || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (counter_clk)
+  );
+
   // Loaded only when answering and held under acknowledge, so it needs no reset.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge counter_clk) begin
     if (strobe) begin
       response_rdata <= read_data;
     end
@@ -199,7 +211,7 @@ module register_file #(
   // COUNTERS
 
   // A clear in the same cycle as an event wins, and the event is lost.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge counter_clk or negedge rst_n) begin
     if (!rst_n) begin
       counters <= '0;
     end else begin

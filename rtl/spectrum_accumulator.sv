@@ -244,6 +244,7 @@ module spectrum_accumulator #(
   metadata_input u_metadata_input (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .meta_valid (meta_valid),
     .meta_ready (meta_ready),
     .meta_data  (meta_data),
@@ -259,6 +260,7 @@ module spectrum_accumulator #(
   ) u_delay_correction (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .cal_c0             (cal_c0),
     .cal_c1             (cal_c1),
     .cal_c2             (cal_c2),
@@ -451,6 +453,7 @@ module spectrum_accumulator #(
   ) u_readout_sequencer (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .start            (readout_start),
     .row_count        (roi_length[7:2]),
     .busy             (readout_busy),
