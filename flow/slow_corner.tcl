@@ -5,4 +5,4 @@ close $tech_make
 foreach lib $slow_libs {
   read_liberty $lib
 }
-source $::env(TECH_DIR)/layer_rc.tcl
+source $::env(TECH_DIR)/layer_rc_slow.tcl

@@ -8,12 +8,22 @@ read_db $::env(ODB)
 set tech [ord::get_db_tech]
 
 # LAYER TABLE
+# Slow corner, the corner of the sign-off SPEF that the flow results compare this one with.
 set wire_rc [dict create]
 set cut_ohms [dict create]
 set handle [open $::env(LAYER_RC)]
 foreach line [split [read $handle] \n] {
   if {$line eq "" || [string index $line 0] eq "#"} continue
-  lassign [split $line \t] kind name resistance capacitance
+  set fields [split $line \t]
+  if {[lindex $fields 0] eq "kind"} {
+    set slow_column [lsearch -exact $fields capacitance_slow]
+    if {$slow_column < 0} {
+      error "$::env(LAYER_RC) has no column capacitance_slow"
+    }
+    continue
+  }
+  lassign $fields kind name resistance
+  set capacitance [lindex $fields $slow_column]
   switch -- $kind {
     layer { dict set wire_rc $name [list [expr {$resistance * 1000.0}] $capacitance] }
     via { dict set cut_ohms $name [expr {$resistance * 1000.0}] }

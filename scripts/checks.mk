@@ -108,7 +108,7 @@ own-current-density-bad: $(OWN_CURRENT_SHAPES)
 # CLOCK TREE
 # The core clock's targets from the specification, at the slow corner.
 CLOCK_ODB ?= $(FINAL_ODB)
-OWN_CLOCK_TREE = TECH_MK=build/flow/tech/tech.mk LAYER_RC=build/flow/tech/layer_rc.tcl \
+OWN_CLOCK_TREE = TECH_MK=build/flow/tech/tech.mk LAYER_RC=build/flow/tech/layer_rc_slow.tcl \
   RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
   CLOCK=clk INSERTION_CORNER=slow INSERTION_LIMIT=2.7 SKEW_LIMIT=0.6 scripts/own_clock_tree.sh
 
@@ -184,10 +184,12 @@ margins: $(OWN_DUMP)/global_route/endpoints.tsv $(OWN_DUMP)/extracted/endpoints.
 LAYER_RC_RUN ?= unnamed
 LAYER_RC_TIMING_SCALE ?= 1.0
 LAYER_RC_TIMING_RUN ?=
+# The sign-off extraction's capacitance factor at each corner, the fitted slow corner first.
+LAYER_RC_CORNER_SCALE = slow=1.12,typ=1.0,fast=0.88
 layer-rc: $(OWN_DUMP)/extracted/endpoints.tsv
 	python3 flow/tech/fit_layer_rc.py --def $(FINAL_DEF) --spef $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	  --nets $(OWN_DUMP)/extracted/nets.tsv --via-ohms Via1=20,Via2=20,Via3=20,Via4=20 \
 	  --tech-lef $(OWN_KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef --base flow/tech/layer_rc.tsv \
 	  --run $(LAYER_RC_RUN) --timing-scale $(LAYER_RC_TIMING_SCALE) --timing-run "$(LAYER_RC_TIMING_RUN)" \
-	  > $(OWN_BUILD)/layer_rc.tsv
+	  --corner-scale $(LAYER_RC_CORNER_SCALE) > $(OWN_BUILD)/layer_rc.tsv
 	mv $(OWN_BUILD)/layer_rc.tsv flow/tech/layer_rc.tsv

@@ -17,12 +17,12 @@ def read_table(path, key):
 
 
 def read_layer_capacitance(path):
-    found = {}
+    """Capacitance per micron of each layer at the slow corner, the corner of the sign-off SPEF."""
     with open(path) as handle:
-        for line in handle:
-            fields = line.rstrip("\n").split("\t")
-            if len(fields) == 4 and fields[0] == "layer":
-                found[fields[1]] = float(fields[3])
+        rows = list(csv.DictReader((line for line in handle if not line.startswith("#")), delimiter="\t"))
+    if rows and "capacitance_slow" not in rows[0]:
+        raise SystemExit(f"FAIL {path} has no column capacitance_slow")
+    found = {row["name"]: float(row["capacitance_slow"]) for row in rows if row["kind"] == "layer"}
     missing = [layer for layer in fit_layer_rc.LAYERS if layer not in found]
     if missing:
         raise SystemExit(f"FAIL {path} gives no capacitance for {', '.join(missing)}")

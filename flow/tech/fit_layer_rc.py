@@ -154,9 +154,14 @@ def main():
                         help="factor on the fitted capacitance that centres the slack move of the worst hundred "
                              "setup endpoints between the table and the extraction")
     parser.add_argument("--timing-run", default="", help="name of the run that gave the timing scale")
+    parser.add_argument("--corner-scale", required=True,
+                        help="capacitance factor of the sign-off extraction at each corner, the corner of --spef "
+                             "first: slow=1.12,typ=1.0,fast=0.88")
     args = parser.parse_args()
 
     via_ohms = {name: float(value) for name, value in (item.split("=") for item in args.via_ohms.split(","))}
+    corner_scale = {name: float(value) for name, value in (item.split("=") for item in args.corner_scale.split(","))}
+    fitted_corner = next(iter(corner_scale))
     routed = read_def(args.def_path)
     resistance = read_spef_resistance(args.spef)
     extracted = read_nets(args.nets)
@@ -199,16 +204,28 @@ def main():
               f"{args.timing_run}.")
     if from_kit:
         print(f"# No signal wire of that run is on {', '.join(from_kit)}, whose values come from the technology LEF.")
+    factors = ", ".join(f"{corner} {scale:g}" for corner, scale in corner_scale.items())
+    print(f"# Fitted at the {fitted_corner} corner. The other corners' capacitance is scaled as the sign-off "
+          f"extraction scales it ({factors}), and resistance is the same at every corner.")
+
+    # CORNERS
+    def corner_values(capacitance):
+        return [f"{capacitance * (scale / corner_scale[fitted_corner]):.5e}" for scale in corner_scale.values()]
+
     with open(args.base) as handle:
         lines = [line for line in handle if line.strip() and not line.startswith("#")]
-    print(lines[0].rstrip("\n"))
+    print("\t".join(["kind", "name", "resistance"] + [f"capacitance_{corner}" for corner in corner_scale]))
     for line in lines[1:]:
-        kind, name, resistance_text, capacitance_text = line.rstrip("\n").split("\t")
-        if kind == "layer" and name in rows:
-            resistance_text, capacitance_text = (f"{value:.5e}" for value in rows[name][:2])
+        kind, name, resistance_text = line.rstrip("\n").split("\t")[:3]
+        if kind == "layer":
+            if name not in rows:
+                raise SystemExit(f"{args.base} has a row for {name}, which is not one of {', '.join(LAYERS)}")
+            fields = [f"{rows[name][0]:.5e}"] + corner_values(rows[name][1])
         elif kind == "wire":
-            resistance_text, capacitance_text = (f"{value:.5e}" for value in wire)
-        print("\t".join([kind, name, resistance_text, capacitance_text]))
+            fields = [f"{wire[0]:.5e}"] + corner_values(wire[1])
+        else:
+            fields = [resistance_text] + ["-"] * len(corner_scale)
+        print("\t".join([kind, name] + fields))
 
 
 if __name__ == "__main__":

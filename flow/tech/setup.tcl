@@ -1,18 +1,21 @@
 # Usage: tclsh flow/tech/setup.tcl OUT_DIR MACRO...
-# Writes OUT_DIR/tech.mk and OUT_DIR/layer_rc.tcl from the installed platform and kit.
+# Writes OUT_DIR/tech.mk, OUT_DIR/layer_rc.tcl and OUT_DIR/layer_rc_CORNER.tcl from the
+# installed platform and kit.
 
 proc fail {message} {
   puts stderr "tech setup: $message"
   exit 1
 }
 
-proc read_table {path} {
+proc read_table {path {columns_name ""}} {
+  if {$columns_name ne ""} { upvar 1 $columns_name columns }
   set rows {}
   set handle [open $path]
   set header 1
   while {[gets $handle line] >= 0} {
     if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
     if {$header} {
+      set columns [split $line "\t"]
       set header 0
       continue
     }
@@ -112,18 +115,50 @@ foreach name $macros {
 }
 
 # LAYER RC
-file mkdir $out_dir
-set handle [open $out_dir/layer_rc.tcl w]
-foreach row [read_table $tech_dir/layer_rc.tsv] {
-  lassign $row kind name resistance capacitance
-  switch $kind {
-    layer { puts $handle "set_layer_rc -layer $name -resistance $resistance -capacitance $capacitance" }
-    via { puts $handle "set_layer_rc -via $name -resistance $resistance" }
-    wire { puts $handle "set_wire_rc -$name -resistance $resistance -capacitance $capacitance" }
-    default { fail "unknown kind $kind in layer_rc.tsv" }
-  }
-}
+# layer_rc.tcl sets each corner of CORNERS in flow/flow.mk by name, as ORFS defines
+# them. A session that times one corner and defines none sources layer_rc_CORNER.tcl
+# instead, because set_layer_rc -corner stops on a corner that the session lacks.
+set handle [open [file dirname $tech_dir]/flow.mk]
+if {![regexp -line {^export CORNERS = (.+)$} [read $handle] -> flow_corners]} { fail "flow/flow.mk sets no CORNERS" }
 close $handle
+set rc_rows [read_table $tech_dir/layer_rc.tsv rc_columns]
+set rc_corners {}
+foreach column [lrange $rc_columns 3 end] {
+  if {![regexp {^capacitance_(\w+)$} $column -> corner]} { fail "layer_rc.tsv has a column $column" }
+  lappend rc_corners $corner
+}
+foreach corner $flow_corners {
+  if {$corner ni $rc_corners} { fail "layer_rc.tsv has no capacitance for the flow's corner $corner" }
+}
+
+proc rc_commands {rows column corner_option} {
+  set commands {}
+  foreach row $rows {
+    lassign $row kind name resistance
+    set capacitance [lindex $row $column]
+    switch $kind {
+      layer { lappend commands "set_layer_rc $corner_option-layer $name -resistance $resistance -capacitance $capacitance" }
+      via { lappend commands "set_layer_rc $corner_option-via $name -resistance $resistance" }
+      wire { lappend commands "set_wire_rc $corner_option-$name -resistance $resistance -capacitance $capacitance" }
+      default { fail "unknown kind $kind in layer_rc.tsv" }
+    }
+  }
+  return [join $commands \n]
+}
+
+file mkdir $out_dir
+set flow_handle [open $out_dir/layer_rc.tcl w]
+set column 3
+foreach corner $rc_corners {
+  if {$corner in $flow_corners} {
+    puts $flow_handle [rc_commands $rc_rows $column "-corner $corner "]
+  }
+  set handle [open $out_dir/layer_rc_$corner.tcl w]
+  puts $handle [rc_commands $rc_rows $column ""]
+  close $handle
+  incr column
+}
+close $flow_handle
 
 # MAKE VARIABLES
 set handle [open $out_dir/tech.mk w]
