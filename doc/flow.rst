@@ -57,7 +57,7 @@ Every stage is a make target. ``WORK`` names the work folder (``build/flow``), `
    * - Target
      - Result
    * - ``tech``
-     - ``tech.mk`` and ``layer_rc.tcl`` in ``$(WORK)/tech``
+     - ``tech.mk``, ``layer_rc.tcl`` and ``layer_rc_CORNER.tcl`` in ``$(WORK)/tech``
    * - ``synth``, ``floorplan``, ``place``, ``cts``, ``grt``, ``route``, ``final``, ``gds``
      - the database of that stage, with every stage before it
    * - ``place-report``
@@ -90,7 +90,7 @@ Technology set-up
 - The don't-use list. Every pattern in ``dont_use.tsv`` needs a reason and must match a cell of the kit. The list keeps out tri-state drivers and inverters, latches, the bus keeper, the clock gate without test enable (``sg13g2_lgcp_1``), the scan flop with set and reset and ``sg13g2_dfrbp_2``.
 - The cell roles in ``cells.tsv``. Each cell must be in the kit's Liberty and LEF and off the don't-use list. Clock nets take only ``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16``, the inverters of the same sizes and ``sg13g2_slgcp_1``. A decap cell is refused as fill, because it breaks M1.b there.
 - The macro views, taken from the kit's SRAM folder ahead of the platform's copy. The platform's 1024x64 Liberty gives ``A_DOUT`` a max_capacitance of 6.4e-14 pF, a unit slip that stops ``repair_design`` (RSZ-0169). The kit's own file has 0.064 pF.
-- The layer table, written as ``set_layer_rc`` and ``set_wire_rc`` commands into ``layer_rc.tcl``.
+- The layer table, written as ``set_layer_rc`` and ``set_wire_rc`` commands for each corner into ``layer_rc.tcl``, and for one corner each into ``layer_rc_CORNER.tcl``.
 
 ``tech.mk`` passes the lists to ORFS as ``TECH_*`` variables. ``flow/flow.mk`` sets the don't-use, fill and tie lists with ``override``, because the platform appends its own don't-use list, which bars the ``sg13g2_slgcp_1`` that the ``clock_gate`` wrapper instantiates.
 
@@ -166,7 +166,7 @@ Global placement is timing and routability driven, at the block's ``PLACE_DENSIT
 Clock tree
 ~~~~~~~~~~
 
-The block's ``block/hooks/clock_tree.tcl`` prepares the tree. It moves each lane's clock gate to the west end of the channel that its macros face, where the detailed placer legalizes it, and takes the macros' clock pins off their nets. The tree builder then runs with ``CTS_ARGS`` from ``flow/back_end.mk``:
+The block's ``block/hooks/clock_tree.tcl`` prepares the tree. It moves each lane's clock gate to the west end of the channel that its macros face, and every other clock gate to the middle of the registers that it drives, where the detailed placer legalizes them. It also takes the macros' clock pins off their nets. The tree builder then runs with ``CTS_ARGS`` from ``flow/back_end.mk``:
 
 - root buffer ``sg13g2_buf_16``, inner levels and leaves ``sg13g2_buf_8``, whose input loads its driver half as much;
 - leaf clusters of at most eight sinks within 60 um, because the kit's Liberty limits every net to a fanout of 8, clock nets included;
@@ -176,16 +176,21 @@ The block's ``block/hooks/clock_tree.tcl`` prepares the tree. It moves each lane
 The stock timing repair of this stage is skipped (``SKIP_CTS_REPAIR_TIMING``). ``flow/hooks/clock_repair.tcl`` runs once the tree is built:
 
 #. It sources the block's ``CLOCK_TREE_EDIT_TCL`` (``block/hooks/clock_trunk.tcl``), which joins each macro to a leaf of its lane and feeds the lanes' gates from a trunk of ``sg13g2_buf_16`` up the west corridor.
+#. The tree below each gate that ``GATED_TREE_GATES`` matches is replaced by one of its own (``flow/hooks/gated_trees.tcl``): the sinks are halved along the longer side of their box until each group holds at most eight, each group gets a leaf at its centre, and levels of ``sg13g2_buf_8`` above the leaves follow only as the fanout limit needs. The tree builder instead spans the whole box of a gate's registers with an H-tree, which for 58 bin registers spread along their data path is 25 buffers, 17 of them ``sg13g2_buf_16``.
+#. Every leaf of the tree, a buffer that drives only sinks, takes the smallest of ``CLOCK_LEAF_BUFFERS`` that keeps its sinks within ``CLOCK_LEAF_SLEW`` (0.15 ns) at the slow corner on placement estimates.
+#. A rebuilt gate takes its clock further up the buffers that feed it, one at a time, while that brings its registers' middle arrival closer to that of the registers that no gate drives. The tree builder had balanced its own, deeper gated trees with chains of delay buffers ahead of the gates.
 #. Tree buffers left without loads are removed.
 #. The hook stops if a clock gate drives anything but one tree buffer, which keeps the gate's slew low.
 #. A buffer with more than eight loads has them split by position into groups of eight, each behind an ``sg13g2_buf_8``.
 #. The design is routed globally on ``CLOCK_ROUTING_LAYERS`` (Metal2 to Metal5). Arrivals are judged on global routes from here on, since wires that detour around macro rows are far longer than placement estimates them.
 #. Each clock pin of ``CORE_CLOCK`` with more than 0.18 ns of slew at the slow corner gets an ``sg13g2_buf_8`` beside it.
-#. Padding buffers of the tree builder are taken off the latest sinks' paths while they arrive after ``CLOCK_INSERTION_TARGET``. Then each leaf whose sinks arrive earlier than ``CLOCK_SKEW_WINDOW`` below the latest sink gets an ``sg13g2_buf_2`` ahead of it, for up to eight rounds.
+#. Padding buffers of the tree builder are taken off the latest sinks' paths while they arrive after ``CLOCK_INSERTION_TARGET``.
+#. A subtree that arrives early as a whole is delayed once ahead of its top. In each of up to eight rounds, an ``sg13g2_buf_2`` goes ahead of the highest gate or tree buffer whose registers start earlier than ``CLOCK_SKEW_WINDOW`` below the latest sink and end at least 0.15 ns before it. Lane 3, which the trunk reaches first, took seven of them ahead of its gate, where padding its leaves had taken seven at each of 54 leaves.
+#. Each leaf whose sinks still arrive earlier than the window gets an ``sg13g2_buf_2`` ahead of it, for up to eight rounds.
 #. The constraints are read again with the tree marked as built, since port delays count from the mean arrival at the registers. ``FLOW_SDC`` names the file, because ORFS clears ``SDC_FILE`` in this stage.
 #. The tree figures go to ``cts_latency.rpt``, ``cts_skew.rpt`` and ``cts_tree.rpt``, the slack summary against ``CTS_SETUP_MARGIN`` to ``cts_summary.txt``, and ``check_place.tcl`` runs again.
 
-Steps 6 and 7 put cells beside pins through ``netlist::insert_cells`` in ``flow/hooks/netlist.tcl``. Timing is not repaired in this stage. Once odb has added cells inside an incremental global route, ``repair_design`` stops with EST-0104, so repair waits for the next stage.
+Steps 9, 11 and 12 put cells beside pins through ``netlist::insert_cells`` in ``flow/hooks/netlist.tcl``. Timing is not repaired in this stage. Once odb has added cells inside an incremental global route, ``repair_design`` stops with EST-0104, so repair waits for the next stage.
 
 Global routing
 ~~~~~~~~~~~~~~
@@ -252,11 +257,14 @@ Refitting the margins
 Layer table
 -----------
 
-The flow estimates parasitics from one resistance and one capacitance per micron of centre line for each routing layer, and one resistance per cut for each via, in ``flow/tech/layer_rc.tsv``. ``flow/tech/setup.tcl`` turns the table into ``set_layer_rc`` commands. ``make layer-rc LAYER_RC_RUN=NAME`` refits it to a routed run and its sign-off extraction at the slow corner, and the flow then rebuilds from synthesis. ``flow/tech/fit_layer_rc.py`` works in three steps:
+The flow estimates parasitics from one resistance and one capacitance per micron of centre line for each routing layer, and one resistance per cut for each via, in ``flow/tech/layer_rc.tsv``. ``flow/tech/setup.tcl`` turns the table into ``set_layer_rc`` commands. ``make layer-rc LAYER_RC_RUN=NAME`` refits it to a routed run and its sign-off extraction at the slow corner, and the flow then rebuilds from synthesis. ``flow/tech/fit_layer_rc.py`` works in four steps:
 
 #. It reads each signal net's routed length on every layer from the final DEF, and each net's pin and extracted wire capacitance from ``flow/parasitics_dump.tcl`` on the sign-off SPEF. The DEF lengths agree with the router's own (``drt::route_layer_lengths``) within 0.3 um a net (route-7).
 #. The capacitance per layer is the set that puts the most nets within 10% of their extracted total, found by a search that starts from a bounded least-squares fit of the relative error. The resistance per layer is a least-squares fit to each net's extracted resistance less its vias. A layer without routed signal wire takes the technology LEF's sheet resistance and plate and edge capacitance.
 #. ``LAYER_RC_TIMING_SCALE`` multiplies the fitted capacitance. It is found on a run built with the table, by timing the worst hundred setup endpoints with the table's values on the routed wires and with the extraction (``make own-flow-results``), and taking the factor that centres their slack move on zero. Each 3% of scale shifts the move by about 0.08 ns.
+#. Each corner gets its own capacitance column, the slow value times the sign-off extraction's factor for that corner over its slow factor (``LAYER_RC_CORNER_SCALE``: 1.12 slow, 1.0 typical, 0.88 fast). Resistance is the same at every corner, as in the extraction.
+
+``layer_rc.tcl`` sets each corner of ``CORNERS`` by name (``set_layer_rc -corner``). A session that times one corner and defines none, such as ``flow/slow_corner.tcl`` and the own clock-tree check, sources ``layer_rc_slow.tcl`` instead, which ``flow/tech/setup.tcl`` writes for each column, because ``set_layer_rc -corner`` stops on a corner that the session lacks. With one table for every corner, the flow's hold repair at the fast corner saw wires 1.27 times heavier than sign-off does.
 
 ``flow/table_parasitics.tcl`` writes the SPEF with the table's values on the routed wires. OpenRCX builds the RC tree with one resistor per shape, and the script then sets each wire's resistance and capacitance from the table and each via's resistance, and clears the coupling capacitance. ``CHECK_NETS`` prints the values of chosen nets segment by segment. OpenRCX's own ``extract_parasitics -lef_rc`` stops with a segmentation fault in OpenROAD 26Q2.
 
@@ -267,7 +275,7 @@ A new block writes its own folder beside ``block/`` and runs with ``BLOCK=`` set
 
 - ``block.mk``: ``DESIGN_NAME``, ``MACROS``, ``ABC_CLOCK_PERIOD_IN_PS``, ``BLOCK_SDC``, ``FUNC_SDC`` and the hook files of each stage;
 - ``config.mk``: the ports named in ``CLOCK_PORTS`` and ``SCAN_ENABLE_PORT``, ``DIE_AREA``, ``CORE_AREA``, ``MACRO_KEEPOUT``, ``PLACE_DENSITY``, its floorplan, power grid and placement hooks, then the include of ``flow/flow.mk`` and of its own ``back_end.mk``;
-- ``back_end.mk``: its clock tree hooks, ``CORE_CLOCK``, ``CLOCK_INSERTION_TARGET`` and ``CLOCK_SKEW_WINDOW``;
+- ``back_end.mk``: its clock tree hooks, ``CORE_CLOCK``, ``CLOCK_INSERTION_TARGET``, ``CLOCK_SKEW_WINDOW`` and the gates whose trees the flow rebuilds (``GATED_TREE_GATES``);
 - ``block.sdc`` and its constraints by mode;
 - its hooks: pins (``FOOTPRINT_TCL`` and ``PRE_IO_PLACEMENT_TCL``), macro placement, power grid, the check after the grid, scan chains, and any clock preparation or tree edits.
 

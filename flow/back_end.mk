@@ -11,6 +11,15 @@ export CTS_ARGS = -buf_list {$(TECH_CLOCK_BUFFERS)} -root_buf sg13g2_buf_16 -tre
   -sink_clustering_buffer sg13g2_buf_8 -distance_between_buffers 300 -sink_clustering_enable \
   -sink_clustering_size 8 -sink_clustering_max_diameter 60 -dont_use_dummy_load -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Gated trees that the block names are rebuilt over compact groups of sinks. Every
+# leaf then takes the smallest of these buffers that keeps its sinks within 0.15 ns
+# of slew at the slow corner on placement estimates, which leaves room for the
+# detours of routed clock wires under the 150 ps limit at the typical corner.
+export CLOCK_GATE_CELLS = sg13g2_slgcp_1
+export CLOCK_LEAF_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CLOCK_LEAF_SLEW = 0.15
+export GATED_TREE_GATES ?= ^$$
 export POST_CTS_TCL = flow/hooks/clock_repair.tcl
 export FLOW_SDC = flow/flow.sdc
 export CLOCK_ROUTING_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)

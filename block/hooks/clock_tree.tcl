@@ -23,6 +23,24 @@ foreach macro [stack::macros] {
   $gate setPlacementStatus PLACED
   puts [format "clock gate of lane %d at (%.1f, %.1f)" $lane $x $y]
 }
+
+# OTHER CLOCK GATES
+# Every other gate goes to the middle of its registers, which the placer spreads
+# along the data paths, so that its tree starts among them. A gate whose registers
+# lie on both sides of a macro row, such as the readout's row buffer, stays where
+# the placer put it, since the middle can be on the row.
+source flow/hooks/gated_trees.tcl
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  if {[string match u_lane* [$gate getName]]} continue
+  if {[gated_trees::spans_macro [gated_trees::gate_sinks $gate]]} {
+    puts "clock gate [$gate getName] left in place, its registers span a macro"
+    continue
+  }
+  lassign [gated_trees::place_with_sinks $gate] x y sinks
+  puts [format "clock gate %s at (%.1f, %.1f) among its %d registers" [$gate getName] \
+    [stack::microns $x] [stack::microns $y] $sinks]
+}
 detailed_placement
 
 # SRAM CLOCK PINS

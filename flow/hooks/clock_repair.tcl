@@ -8,6 +8,50 @@ if {[info exists ::env(CLOCK_TREE_EDIT_TCL)] && $::env(CLOCK_TREE_EDIT_TCL) ne "
   source $::env(CLOCK_TREE_EDIT_TCL)
 }
 
+# GATED TREES
+# The tree builder gives a gate's registers an H-tree over the box that they span,
+# which for registers spread along a data path is four levels of sg13g2_buf_16 for
+# 60 registers. The gates that GATED_TREE_GATES matches get a tree of their own
+# instead: leaves over compact groups of eight, and buffers above them only as the
+# fanout limit needs. Registers whose box holds part of a macro keep the tree
+# builder's tree, which routes its levels around the macro rows.
+source flow/hooks/gated_trees.tcl
+set rebuilt {}
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ni $::env(CLOCK_GATE_CELLS)} continue
+  if {![regexp $::env(GATED_TREE_GATES) [$gate getName]]} continue
+  lassign [gated_trees::below [[$gate findITerm GCLK] getNet]] sinks
+  if {[gated_trees::spans_macro $sinks]} {
+    puts "[$gate getName]: tree builder's tree kept, its registers span a macro"
+    continue
+  }
+  lappend rebuilt $gate
+  lassign [gated_trees::rebuild $gate gated_tree_[llength $rebuilt]] sinks leaves removed
+  puts "[$gate getName]: $sinks sinks on $leaves leaves, $removed tree buffers removed"
+}
+detailed_placement
+
+# LEAF SIZES
+# Each leaf gets the smallest clock buffer that keeps its sinks' slew within the
+# limit at the slow corner on placement estimates.
+set_propagated_clock [all_clocks]
+set leaf_sizes [gated_trees::size_leaves $::env(CLOCK_LEAF_BUFFERS) $::env(CLOCK_LEAF_SLEW)]
+puts "leaf buffers: $leaf_sizes"
+detailed_placement
+estimate_parasitics -placement
+
+# GATE TAPS
+# The tree builder balanced its own gated trees with chains of delay buffers
+# ahead of the gates. A rebuilt tree is shallower, so its gate takes its clock
+# further up that chain, as far as brings its registers' middle arrival nearest
+# that of the registers that no gate drives.
+set free_arrival [gated_trees::free_median $::env(CORE_CLOCK) $::env(CLOCK_GATE_CELLS)]
+foreach gate $rebuilt {
+  lassign [gated_trees::retap $gate $free_arrival] arrival moves
+  puts [format "%s: registers' middle arrival %.3f ns against %.3f ns, %d buffers up" \
+    [$gate getName] $arrival $free_arrival $moves]
+}
+
 # UNLOADED TREE BUFFERS
 # Tree buffers that the edits above leave without loads are removed.
 proc unloaded_tree_buffers {block} {
@@ -30,8 +74,6 @@ while {[llength $unloaded]} {
   }
   set unloaded [unloaded_tree_buffers $block]
 }
-
-estimate_parasitics -placement
 
 # BUFFER UNDER EACH CLOCK GATE
 # A gate drives one tree buffer and never flops, to keep its slew low.
@@ -171,6 +213,83 @@ for {set round 0} {$round < 12} {incr round} {
   odb::dbNet_destroy $output_net
   global_route -end_incremental
   estimate_parasitics -global_routing
+}
+
+# A subtree that arrives early as a whole, such as the lane that the trunk reaches
+# first or a branch of registers beside the root, is delayed once ahead of its top
+# rather than at each of its leaves. Each round puts a buffer ahead of the highest
+# gate or tree buffer whose registers start before the window and end a buffer's
+# delay inside the latest sink.
+proc subtree_arrivals {clock} {
+  set ranges [dict create]
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set arrival [get_property $pin arrival_max_rise]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set path {}
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+      lappend path $inst
+      set net [$input getNet]
+    }
+    set depth [llength $path]
+    foreach inst $path {
+      if {[dict exists $ranges $inst]} {
+        lassign [dict get $ranges $inst] earliest last level
+        dict set ranges $inst [list [expr {min($earliest, $arrival)}] [expr {max($last, $arrival)}] $level]
+      } else {
+        dict set ranges $inst [list $arrival $arrival $depth]
+      }
+      incr depth -1
+    }
+  }
+  return $ranges
+}
+
+set subtree_buffers 0
+set subtree_step 0.15
+for {set round 0} {$round < 8} {incr round} {
+  set arrivals [clock_arrivals $core_clock]
+  set latest [lindex $arrivals end 0]
+  set floor [expr {$latest - $skew_window}]
+  set ranges [subtree_arrivals $core_clock]
+  set candidates {}
+  dict for {inst range} $ranges {
+    lassign $range earliest last level
+    if {$earliest >= $floor || $last + $subtree_step > $latest} continue
+    lappend candidates [list $level $inst]
+  }
+  set chosen [dict create]
+  set additions {}
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    set inst [lindex $candidate 1]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+    set above [[$input getNet] getFirstOutput]
+    set covered 0
+    while {$above ne "NULL"} {
+      set parent [$above getInst]
+      if {[dict exists $chosen $parent]} {
+        set covered 1
+        break
+      }
+      set parent_input [$parent findITerm A]
+      if {$parent_input eq "NULL"} { set parent_input [$parent findITerm CLK] }
+      if {$parent_input eq "NULL" || [$parent_input getNet] eq "NULL"} break
+      set above [[$parent_input getNet] getFirstOutput]
+    }
+    if {$covered} continue
+    dict set chosen $inst 1
+    lassign [dict get $ranges $inst] earliest last
+    puts [format "%s: registers from %.3f to %.3f ns, a buffer ahead" [$inst getName] $earliest $last]
+    lappend additions [list $input sg13g2_buf_2 clock_subtree_buffer_[incr subtree_buffers]]
+  }
+  if {![llength $additions]} break
+  netlist::insert_cells $additions CLOCK
 }
 
 set skew_buffers 0
