@@ -1,7 +1,7 @@
 route-15: release 1.0 rebuilt, and where its workload power goes
 ================================================================
 
-``make signoff NUM_CORES=8`` from a clean clone of 0c9f4ac (the flow of the release commit 8102af2, documents newer) with empty build and home folders. It reproduced route-14 to the last digit: SIGNOFF PASS with 30 checks, setup +0.42297 ns, hold +0.060203 ns, cell area 750,951 um2, workload power 63.432 mW. The GDS took 35 minutes.
+``make signoff NUM_CORES=8`` from a clean clone of 0c9f4ac (the flow of the release commit 8102af2, documents newer) with empty build and home folders. It reproduced route-14 to the last digit: SIGNOFF PASS with 30 checks, setup +0.42297 ns, hold +0.060203 ns, cell area 750,951 um2, workload power 63.432 mW. The GDS took 37 minutes and the whole target 77, on a machine shared with other runs. The own checks gave route-14's results: all pass but the layer table's share of nets within 10% (83.7%), and the hand-off views meet flat timing within 0.020 ns at every port.
 
 The breakdown below is ``scripts/power_breakdown.py`` on this run's sign-off power report (typical corner, activity of the bench's workload run on the final netlist) and its final database. The groups add up to the report's total.
 
@@ -73,5 +73,3 @@ The clock tree by kind:
 - The 24 bins' gated trees are 600 buffers: 24 root ``sg13g2_buf_16``, 192 ``sg13g2_buf_8`` and 384 leaf ``sg13g2_buf_16``, 23,036 um2, 42% of the tree's area, for clocks that run in 0.04% of cycles (0.007 mW). A bin's 58 flops are spread over 306 um x 658 um, because every bin loads the same next-value bus and feeds the same read multiplexer bit by bit, so the placer lays them out by bit. The tree builder spans that box with an H-tree of four levels.
 - The root carries 23 delay buffers (``sg13g2_buf_16``, up to eleven in series), with which the tree builder balances its gated trees against the free registers' tree and both against the lanes, whose gates the trunk feeds.
 - The skew step's 692 ``sg13g2_buf_2`` cost 1.93 mW and 6,278 um2. 381 of them sit in lane 3's tree, seven or eight in series ahead of each of its 54 leaves, because the trunk reaches lane 3's gate first and its registers arrived 0.75 ns ahead of the latest sink on global routes. 117 are in lane 2's tree and 192 in the free registers' tree.
-
-Not run here: the own checks and the views read this build as in route-14 and passed; their figures are not repeated.
