@@ -70,6 +70,109 @@ The clock tree by kind:
    total          2182      14.655       54697
    ============  =====  ==========  ==========
 
+The tree's buffers by clock, kind, cell and level (levels count from the clock port, or from the gate for a gated clock; a leaf drives only registers and macros):
+
+.. code-block:: text
+
+   =============================================  ============  ==============  =====  =====  ==========  ==========
+   Clock                                          Kind          Cell            Level  Count  Power (mW)  Area (um2)
+   =============================================  ============  ==============  =====  =====  ==========  ==========
+   clk                                            root delay    sg13g2_buf_16       1      1       0.020          45
+   clk                                            root delay    sg13g2_buf_16       2      2       0.039          91
+   clk                                            root delay    sg13g2_buf_16       3      3       0.056         136
+   clk                                            root delay    sg13g2_buf_16       4      3       0.057         136
+   clk                                            root delay    sg13g2_buf_16       5      3       0.064         136
+   clk                                            root delay    sg13g2_buf_16       6      2       0.036          91
+   clk                                            root delay    sg13g2_buf_16       7      2       0.036          91
+   clk                                            root delay    sg13g2_buf_16       8      2       0.036          91
+   clk                                            root delay    sg13g2_buf_16       9      2       0.036          91
+   clk                                            root delay    sg13g2_buf_16      10      2       0.046          91
+   clk                                            root delay    sg13g2_buf_16      11      1       0.026          45
+   clk                                            lane trunk    sg13g2_buf_16       1      1       0.024          45
+   clk                                            lane trunk    sg13g2_buf_16       2      1       0.034          45
+   clk                                            lane trunk    sg13g2_buf_16       3      1       0.023          45
+   clk                                            lane trunk    sg13g2_buf_16       4      1       0.049          45
+   clk                                            lane trunk    sg13g2_buf_16       5      1       0.030          45
+   clk                                            lane trunk    sg13g2_buf_16       6      1       0.038          45
+   clk                                            inner         sg13g2_buf_16       1      1       0.025          45
+   clk                                            inner         sg13g2_buf_16       2      1       0.018          45
+   clk                                            inner         sg13g2_buf_16       6      1       0.018          45
+   clk                                            inner         sg13g2_buf_16       7      1       0.024          45
+   clk                                            inner         sg13g2_buf_8        8      2       0.036          47
+   clk                                            inner         sg13g2_buf_8        9      4       0.055          94
+   clk                                            inner         sg13g2_buf_8       10      8       0.146         189
+   clk                                            inner         sg13g2_buf_16      11      1       0.032          45
+   clk                                            inner         sg13g2_buf_8       11     16       0.384         377
+   clk                                            inner         sg13g2_buf_16      12     51       1.835        2313
+   clk                                            inner         sg13g2_buf_8       12      6       0.075         142
+   clk                                            inner         sg13g2_buf_16      13      7       0.212         318
+   clk                                            inner         sg13g2_buf_16      14      6       0.142         272
+   clk                                            leaf          sg13g2_buf_8       13    156       1.942        3680
+   clk                                            leaf          sg13g2_buf_8       14    163       1.991        3845
+   clk                                            leaf          sg13g2_buf_8       15      8       0.080         189
+   clk                                            leaf          sg13g2_buf_8       16     28       0.335         660
+   clk                                            skew step     sg13g2_buf_2       12     13       0.050         118
+   clk                                            skew step     sg13g2_buf_2       13    143       0.492        1297
+   clk                                            skew step     sg13g2_buf_2       14      8       0.027          73
+   clk                                            skew step     sg13g2_buf_2       15     28       0.095         254
+   clk                                            far sink      sg13g2_buf_8       13      2       0.017          47
+   clk                                            clock gate    sg13g2_slgcp_1      3      1       0.006          31
+   clk                                            clock gate    sg13g2_slgcp_1      5      1       0.006          31
+   clk                                            clock gate    sg13g2_slgcp_1      7      2       0.011          62
+   clk                                            clock gate    sg13g2_slgcp_1     11      1       0.002          31
+   clk                                            clock gate    sg13g2_slgcp_1     13     24       0.037         740
+   pclk                                           inner         sg13g2_buf_16       1      1       0.009          45
+   pclk                                           leaf          sg13g2_buf_16       3     16       0.147         726
+   pclk                                           fanout split  sg13g2_buf_8        2      2       0.033          47
+   u_bin_statistics.g_bin[*].u_clock_gate.u_cell  inner         sg13g2_buf_16       1     24       0.001        1089
+   u_bin_statistics.g_bin[*].u_clock_gate.u_cell  inner         sg13g2_buf_8        2    192       0.002        4529
+   u_bin_statistics.g_bin[*].u_clock_gate.u_cell  leaf          sg13g2_buf_16       3    384       0.005       17418
+   u_lane0.u_clock_gate.u_cell                    inner         sg13g2_buf_16       1      1       0.027          45
+   u_lane0.u_clock_gate.u_cell                    inner         sg13g2_buf_8        2      4       0.070          94
+   u_lane0.u_clock_gate.u_cell                    inner         sg13g2_buf_16       3      8       0.232         363
+   u_lane0.u_clock_gate.u_cell                    leaf          sg13g2_buf_8        4     55       0.673        1297
+   u_lane1.u_clock_gate.u_cell                    inner         sg13g2_buf_16       1      1       0.029          45
+   u_lane1.u_clock_gate.u_cell                    inner         sg13g2_buf_8        2      4       0.048          94
+   u_lane1.u_clock_gate.u_cell                    inner         sg13g2_buf_8        3      8       0.125         189
+   u_lane1.u_clock_gate.u_cell                    inner         sg13g2_buf_16       4     14       0.365         635
+   u_lane1.u_clock_gate.u_cell                    inner         sg13g2_buf_16       5      2       0.043          91
+   u_lane1.u_clock_gate.u_cell                    leaf          sg13g2_buf_8        5     56       0.641        1321
+   u_lane1.u_clock_gate.u_cell                    leaf          sg13g2_buf_8        6      6       0.069         142
+   u_lane1.u_clock_gate.u_cell                    skew step     sg13g2_buf_2        4      2       0.009          18
+   u_lane1.u_clock_gate.u_cell                    far sink      sg13g2_buf_8        5      1       0.008          24
+   u_lane2.u_clock_gate.u_cell                    inner         sg13g2_buf_16       1      1       0.022          45
+   u_lane2.u_clock_gate.u_cell                    inner         sg13g2_buf_8        2      2       0.039          47
+   u_lane2.u_clock_gate.u_cell                    inner         sg13g2_buf_8        3      8       0.111         189
+   u_lane2.u_clock_gate.u_cell                    inner         sg13g2_buf_16       4     14       0.335         635
+   u_lane2.u_clock_gate.u_cell                    inner         sg13g2_buf_16       6      1       0.026          45
+   u_lane2.u_clock_gate.u_cell                    inner         sg13g2_buf_16       7      1       0.021          45
+   u_lane2.u_clock_gate.u_cell                    leaf          sg13g2_buf_8        5      2       0.023          47
+   u_lane2.u_clock_gate.u_cell                    leaf          sg13g2_buf_8        6      6       0.071         142
+   u_lane2.u_clock_gate.u_cell                    leaf          sg13g2_buf_8        7     50       0.565        1179
+   u_lane2.u_clock_gate.u_cell                    leaf          sg13g2_buf_8        8      3       0.035          71
+   u_lane2.u_clock_gate.u_cell                    leaf          sg13g2_buf_8        9      3       0.034          71
+   u_lane2.u_clock_gate.u_cell                    skew step     sg13g2_buf_2        4      2       0.005          18
+   u_lane2.u_clock_gate.u_cell                    skew step     sg13g2_buf_2        5     58       0.141         526
+   u_lane2.u_clock_gate.u_cell                    skew step     sg13g2_buf_2        6     51       0.162         463
+   u_lane2.u_clock_gate.u_cell                    skew step     sg13g2_buf_2        7      3       0.009          27
+   u_lane2.u_clock_gate.u_cell                    skew step     sg13g2_buf_2        8      3       0.010          27
+   u_lane3.u_clock_gate.u_cell                    inner         sg13g2_buf_16       1      1       0.033          45
+   u_lane3.u_clock_gate.u_cell                    inner         sg13g2_buf_8        2      8       0.128         189
+   u_lane3.u_clock_gate.u_cell                    leaf          sg13g2_buf_8       10     51       0.638        1203
+   u_lane3.u_clock_gate.u_cell                    leaf          sg13g2_buf_8       11      3       0.037          71
+   u_lane3.u_clock_gate.u_cell                    skew step     sg13g2_buf_2        3     54       0.128         490
+   u_lane3.u_clock_gate.u_cell                    skew step     sg13g2_buf_2        4     54       0.128         490
+   u_lane3.u_clock_gate.u_cell                    skew step     sg13g2_buf_2        5     54       0.125         490
+   u_lane3.u_clock_gate.u_cell                    skew step     sg13g2_buf_2        6     54       0.125         490
+   u_lane3.u_clock_gate.u_cell                    skew step     sg13g2_buf_2        7     54       0.124         490
+   u_lane3.u_clock_gate.u_cell                    skew step     sg13g2_buf_2        8     54       0.124         490
+   u_lane3.u_clock_gate.u_cell                    skew step     sg13g2_buf_2        9     54       0.168         490
+   u_lane3.u_clock_gate.u_cell                    skew step     sg13g2_buf_2       10      3       0.009          27
+   u_register_file.u_clock_gate.u_cell            inner         sg13g2_buf_16       1      1       0.000          45
+   u_register_file.u_clock_gate.u_cell            leaf          sg13g2_buf_16       3     32       0.001        1452
+   u_register_file.u_clock_gate.u_cell            fanout split  sg13g2_buf_8        2      4       0.000          94
+   =============================================  ============  ==============  =====  =====  ==========  ==========
+
 - The 24 bins' gated trees are 600 buffers: 24 root ``sg13g2_buf_16``, 192 ``sg13g2_buf_8`` and 384 leaf ``sg13g2_buf_16``, 23,036 um2, 42% of the tree's area, for clocks that run in 0.04% of cycles (0.007 mW). A bin's 58 flops are spread over 306 um x 658 um, because every bin loads the same next-value bus and feeds the same read multiplexer bit by bit, so the placer lays them out by bit. The tree builder spans that box with an H-tree of four levels.
 - The root carries 23 delay buffers (``sg13g2_buf_16``, up to eleven in series), with which the tree builder balances its gated trees against the free registers' tree and both against the lanes, whose gates the trunk feeds.
 - The skew step's 692 ``sg13g2_buf_2`` cost 1.93 mW and 6,278 um2. 381 of them sit in lane 3's tree, seven or eight in series ahead of each of its 54 leaves, because the trunk reaches lane 3's gate first and its registers arrived 0.75 ns ahead of the latest sink on global routes. 117 are in lane 2's tree and 192 in the free registers' tree.
