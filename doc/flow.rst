@@ -177,7 +177,7 @@ The stock timing repair of this stage is skipped (``SKIP_CTS_REPAIR_TIMING``). `
 
 #. It sources the block's ``CLOCK_TREE_EDIT_TCL`` (``block/hooks/clock_trunk.tcl``), which joins each macro to a leaf of its lane and feeds the lanes' gates from a trunk of ``sg13g2_buf_16`` up the west corridor.
 #. The tree below each gate that ``GATED_TREE_GATES`` matches is replaced by one of its own (``flow/hooks/gated_trees.tcl``): the sinks are halved along the longer side of their box until each group holds at most eight, each group gets a leaf at its centre, and levels of ``sg13g2_buf_8`` above the leaves follow only as the fanout limit needs. The tree builder instead spans the whole box of a gate's registers with an H-tree, which for 58 bin registers spread along their data path is 25 buffers, 17 of them ``sg13g2_buf_16``.
-#. Every leaf of the tree, a buffer that drives only sinks, takes the smallest of ``CLOCK_LEAF_BUFFERS`` that keeps its sinks within ``CLOCK_LEAF_SLEW`` (0.15 ns) at the slow corner on placement estimates.
+#. Every leaf of the tree, a buffer that drives only registers and macros, takes the smallest of ``CLOCK_LEAF_BUFFERS`` that keeps its sinks within ``CLOCK_LEAF_SLEW`` (0.15 ns) at the slow corner on placement estimates. A leaf whose own input edge is slower than that, at the end of a long wire, keeps its size.
 #. A rebuilt gate takes its clock further up the buffers that feed it, one at a time, while that brings its registers' middle arrival closer to that of the registers that no gate drives. The tree builder had balanced its own, deeper gated trees with chains of delay buffers ahead of the gates.
 #. Tree buffers left without loads are removed.
 #. The hook stops if a clock gate drives anything but one tree buffer, which keeps the gate's slew low.
@@ -197,7 +197,7 @@ Global routing
 
 ``flow/hooks/global_route.tcl`` sets the ORFS repair margin to ``GRT_SETUP_MARGIN``. ORFS then routes, repairs design rules and timing on global-route parasitics (hold to ``HOLD_SLACK_MARGIN``), and places the repaired cells.
 
-``flow/hooks/macro_pins.tcl`` closes the stage. Timing repair can leave a net over its load limit, so it first repairs design rules once more. Then every macro pin at risk gets a cell of its own beside it, by the same ``netlist::insert_cells``:
+``flow/hooks/macro_pins.tcl`` closes the stage. Timing repair can leave a net over its load limit, so it first repairs design rules once more. The placement and routes after the stock hold repair, and that pass, move cells that the repair had timed, so hold is repaired once more to ``HOLD_SLACK_MARGIN``. Then every macro pin at risk gets a cell of its own beside it, by the same ``netlist::insert_cells``:
 
 .. list-table::
    :header-rows: 1

@@ -33,9 +33,13 @@ detailed_placement
 
 # LEAF SIZES
 # Each leaf gets the smallest clock buffer that keeps its sinks' slew within the
-# limit at the slow corner on placement estimates.
+# limit at the slow corner on placement estimates. A leaf at the end of a long
+# wire, whose input edge is already slower than the limit, keeps its size: in
+# route-16 a far leaf of lane 1 sized down behind 0.68 ns of input slew added
+# 0.39 ns and set the insertion delay.
 set_propagated_clock [all_clocks]
-set leaf_sizes [gated_trees::size_leaves $::env(CLOCK_LEAF_BUFFERS) $::env(CLOCK_LEAF_SLEW)]
+estimate_parasitics -placement
+set leaf_sizes [gated_trees::size_leaves $::env(CLOCK_LEAF_BUFFERS) $::env(CLOCK_LEAF_SLEW) $::env(CLOCK_GATE_CELLS)]
 puts "leaf buffers: $leaf_sizes"
 detailed_placement
 estimate_parasitics -placement

@@ -161,9 +161,11 @@ namespace eval ::gated_trees {
     return [list [llength $sinks] $leaves [llength $buffers]]
   }
 
-  # Gives each leaf, a buffer that drives only sinks, the smallest clock buffer
-  # whose sinks see no more than the given slew at the slow corner.
-  proc size_leaves {masters slew_limit} {
+  # Gives each leaf, a buffer that drives only registers and macros, the smallest
+  # clock buffer whose sinks see no more than the given slew at the slow corner.
+  # A leaf whose own input edge is slower than that, at the end of a long wire,
+  # keeps its size, since a small buffer would add to the delay of a slow edge.
+  proc size_leaves {masters slew_limit gate_cells} {
     set block [ord::get_db_block]
     set leaves {}
     foreach inst [$block getInsts] {
@@ -173,9 +175,11 @@ namespace eval ::gated_trees {
       set inner 0
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
-        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { set inner 1 }
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || $master in $gate_cells} { set inner 1 }
       }
       if {$inner} continue
+      if {[get_property [pin [$inst findITerm A]] slew_max] > $slew_limit} continue
       set pins {}
       foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} { lappend pins [pin $iterm] }

@@ -22,11 +22,24 @@ set load_target 38e-15
 # leave a net over its load limit. A last pass catches those. It must come before
 # the cells below, since repair_design stops with EST-0104 after them.
 estimate_parasitics -global_routing
+report_worst_slack -min
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+
+# HOLD AGAIN
+# The placement and routes after the stock hold repair, and the pass above, move
+# cells that the repair had timed: in route-16 the worst hold slack fell from the
+# margin to -0.05 ns by the end of this stage, on scan paths of the row buffer.
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -min
 
 # PINS
 set additions {}
