@@ -178,6 +178,25 @@ for unit, names in sorted(units.items(), key=lambda item: -sum(power[name][4] fo
     rows.append([unit, " ".join(sorted(roots)), len(names), mw(total), percent(sum(power[name][2] for name in names) / total if total else None),
                  percent(mean(held)), gating, percent(mean(runs) if runs else 1.0)])
 table("Flops by unit", ["Unit", "Clock", "Flops", "Power (mW)", "Switching share", "Hold share", "Clock gate", "Clock runs"], rows)
+
+# BY CLOCK GATE
+gated_flops = defaultdict(list)
+for name in flops:
+    sink = sinks.get(name)
+    if sink is not None and sink["clock"] in tree:
+        gated_flops[re.sub(r"g_bin\\?\[\d+\\?\]", "g_bin[*]", sink["clock"])].append(name)
+rows = []
+for gate, names in sorted(gated_flops.items()):
+    members = sorted({sinks[name]["clock"] for name in names})
+    opens = []
+    for member in members:
+        rate = toggles(member, tree[member]["output"])
+        if rate is None:
+            problems.append(f"{member}.{tree[member]['output']} has no activity")
+        else:
+            opens.append(rate / 2 / cycles[tree[member]["root"]])
+    rows.append([gate, len(members), len(names), mw(sum(power[name][4] for name in names)), percent(mean(opens))])
+table("Flops by clock gate", ["Gate", "Gates", "Flops", "Power (mW)", "Open"], rows)
 print("Hold share is the mean over the unit's flops of 1 - (toggles of Q per clock cycle), with the cycles of the workload taken as")
 print("the toggle rate of the flop's clock port over 2. Clock runs is the share of those cycles in which the gated clock")
 print("pulses (toggles of the gate's GCLK over 2), averaged over the unit's gated flops, and 100% for a unit without a gate.")

@@ -55,6 +55,12 @@ scheme = "qualified"
 from = ["u_register_file.response_rdata", "u_register_file.response_error"]
 reason = "read data and the error flag are held in the clk domain while acknowledge is high, and the pclk domain captures them only when its synchronized acknowledge is high"
 
+# WORKLOAD POWER
+# Typical corner, with the activity of the bench's workload run.
+[[goal]]
+figure = "power_mw"
+max = 55.0
+
 [[extra_bench]]
 top = "accumulator_lane_tb"
 files = ["tb/accumulator_lane_tb.sv"]
