@@ -275,6 +275,36 @@ route.
      - 0
      - 0.751
      - 56.4%
+   * - `route-15 <route-15.rst>`_
+     - 0c9f4ac
+     - release 1.0 rebuilt from a clean checkout (SIGNOFF PASS), power by unit and tree kind
+     - +0.423
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 0.751
+     - 56.4%
+   * - `cts-7 <cts-7.rst>`_
+     - e76429c
+     - clock tree only, on route-15's placement: gated trees, leaf sizes, subtree delays
+     - -0.465
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `route-16 <route-16.rst>`_
+     - e76429c
+     - sign-off: clock gates for power (47.1 mW); hold and own clock-tree check missed
+     - +0.489
+     - 0
+     - -0.034
+     - 0
+     - 0
+     - 0.708
+     - 55.4%
 
 The runs in short:
 
@@ -332,3 +362,11 @@ The runs in short:
 - route-14 is release 1.0: ``make signoff`` from a clean checkout of 8102af2, with the gates placed as in route-9 and
   the scaled table. The sign-off command passes every check, and ``signoff run --release`` too. Of the project's own
   checks only the layer table's share of nets within 10% misses (83.7%); its slack move holds (-0.052 to +0.249 ns).
+- route-15 rebuilds release 1.0 from a clean checkout and reproduces route-14 to the last digit. Its power report
+  gives the breakdown by unit and by the tree's buffers that the clock gates of release 1.1 start from.
+- cts-7 runs only the clock-tree stage on route-15's placement with the new tree steps. The skew step's
+  ``sg13g2_buf_2`` fall from 692 at leaves to 29 ahead of subtrees. With the lanes' gates fixed on a site, the tree
+  builder inserts 50 delay buffers instead of 31.
+- route-16 adds the seven clock gates, the per-corner layer table and the tree steps. Power falls to 47.1 mW and
+  area to 0.708 mm2, but hold misses by 0.034 ns on row-buffer scan paths and the own check reads 2.808 ns of
+  insertion and 0.721 ns of skew, from a far leaf of lane 1 sized down behind a slow edge.
