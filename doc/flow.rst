@@ -184,7 +184,7 @@ The stock timing repair of this stage is skipped (``SKIP_CTS_REPAIR_TIMING``). `
 #. A buffer with more than eight loads has them split by position into groups of eight, each behind an ``sg13g2_buf_8``.
 #. The design is routed globally on ``CLOCK_ROUTING_LAYERS`` (Metal2 to Metal5). Arrivals are judged on global routes from here on, since wires that detour around macro rows are far longer than placement estimates them.
 #. Each clock pin of ``CORE_CLOCK`` with more than 0.18 ns of slew at the slow corner gets an ``sg13g2_buf_8`` beside it.
-#. Padding buffers of the tree builder are taken off the latest sinks' paths while they arrive after ``CLOCK_INSERTION_TARGET``.
+#. Padding buffers of the tree builder are taken off while sinks arrive after ``CLOCK_INSERTION_TARGET``: each round removes the nearest one above every such sink, for up to twelve rounds.
 #. A subtree that arrives early as a whole is delayed once ahead of its top. In each of up to eight rounds, an ``sg13g2_buf_2`` goes ahead of the highest gate or tree buffer whose registers start earlier than ``CLOCK_SKEW_WINDOW`` below the latest sink and end at least 0.15 ns before it. Lane 3, which the trunk reaches first, took seven of them ahead of its gate, where padding its leaves had taken seven at each of 54 leaves.
 #. Each leaf whose sinks still arrive earlier than the window gets an ``sg13g2_buf_2`` ahead of it, for up to eight rounds.
 #. The constraints are read again with the tree marked as built, since port delays count from the mean arrival at the registers. ``FLOW_SDC`` names the file, because ORFS clears ``SDC_FILE`` in this stage.

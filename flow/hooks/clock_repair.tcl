@@ -198,23 +198,32 @@ proc delay_buffer_on_path {pin} {
   }
 }
 
+# Each round takes off the nearest padding buffer above every sink that arrives
+# after the target, so that every late branch moves at once.
 for {set round 0} {$round < 12} {incr round} {
-  set arrivals [clock_arrivals $core_clock]
-  lassign [lindex $arrivals end] latest pin
-  if {$latest <= $insertion_target} break
-  set buffer [delay_buffer_on_path $pin]
-  if {$buffer eq ""} break
-  puts [format "latest sink %s at %.3f ns, removing %s" [get_full_name $pin] $latest [$buffer getName]]
-  global_route -start_incremental
-  set input_net [[$buffer findITerm A] getNet]
-  set output_net [[$buffer findITerm X] getNet]
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    $iterm disconnect
-    $iterm connect $input_net
+  set late {}
+  foreach row [lreverse [clock_arrivals $core_clock]] {
+    lassign $row arrival pin
+    if {$arrival <= $insertion_target} break
+    set buffer [delay_buffer_on_path $pin]
+    if {$buffer eq "" || [dict exists $late $buffer]} continue
+    dict set late $buffer [list $arrival [get_full_name $pin]]
   }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output_net
+  if {![dict size $late]} break
+  global_route -start_incremental
+  dict for {buffer figures} $late {
+    lassign $figures arrival name
+    puts [format "sink %s at %.3f ns, removing %s" $name $arrival [$buffer getName]]
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm X] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+  }
   global_route -end_incremental
   estimate_parasitics -global_routing
 }
