@@ -168,3 +168,49 @@ Each row is a fault that a layout run showed in the plan, with the change that f
      - minor
      - One procedure in the flow's netlist hook serves all three, and the SRAM hook is named for macro pins. With that change alone every database to global routing was bit-identical to route-7's.
      - run grt-5 (global routing on the split flow) against route-7
+
+Workload power
+--------------
+
+The clock gates added for workload power change the architecture, so the change was worked through the same cases: each new gate's enable against its budget and the reset behaviour of the registers behind it, the trees below the gates against the insertion and skew limits, and the area against the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - At the workload, release 1.0 drew 63.4 mW against the 55 mW now asked. The readout sequencer's 874 flops and the delay correction's 671 were clocked every cycle while they held their value in 98.9% and 88.3% of cycles, at 4.2 to 4.7 uW each, almost all of it internal power at the clock pin (route-15).
+     - serious
+     - Seven gates behind the ``clock_gate`` wrapper: two on the row-buffer slots, one each on the readout's header and output data, the delay-correction pipeline and queue, the register file's counters and read data, and the metadata word. The specification gives each enable and its budget.
+     - sign-off power check (``power_mw`` goal of the configuration) on each routed run
+   * - P2
+     - The counters had taken their reset value on any clock edge under reset. Behind a gate that opens only on events, a simulation that starts with ``rst_n`` low never clocks them, and the APB side reads them.
+     - minor
+     - The counter gate is also open while ``rst_n`` is low, as the configuration gate already was.
+     - sign-off ``gatesim`` from random starts and from all ones
+   * - P3
+     - The metadata word's enable comes from the ``meta_valid`` port, 4.9 ns after the mean clock arrival, while the gate's clock pin arrives ahead of the registers by the depth of its tree.
+     - minor
+     - The enable is one AND of the port and the registered ``meta_ready``, and its budget is in the specification.
+     - sign-off slack check (clock-gating setup at the gate)
+   * - P4
+     - A mutant that inverts the clock at the counter gate survives: the counters and read data then load half a cycle early, which only the APB handshake reads, long after, so no zero-delay test sees it.
+     - minor
+     - None to the design. The testbench is fixed for this release, so the survivor stands; the mutant score holds its bar (27 of 30).
+     - sign-off mutant check, listed survivor
+   * - P5
+     - The flow's own tree for a gate grouped the row buffer's registers, which lie on both sides of lane 3's macro row, and put level buffers on the row: the latest sink arrived at 5.0 ns on global routes (route-16, first attempt).
+     - serious
+     - A gate whose registers' box holds part of a macro keeps the tree builder's tree, which routes its levels around the macro rows, and the gate stays where the placer put it.
+     - run route-16, tree figures on global routes and own clock-tree check
+   * - P6
+     - The bins' own trees hang eight leaves on wires of up to 300 um from one root, which the global-route estimate makes about 0.3 ns slower than extraction. The skew step balanced them within 0.4 ns on global routes, and they arrived first at sign-off: skew 0.721 ns against 0.6 ns (route-17).
+     - serious
+     - None yet. The bins' trees are to be balanced on an estimate nearer the extraction, or built by the tree builder again; listed in the open items (``clock-skew``).
+     - own clock-tree check on the next routed run
+

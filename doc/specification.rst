@@ -239,7 +239,108 @@ The handshake crosses in four phases. The APB side loads the word address, write
 
 Clearing ``CTRL.ENABLE`` closes the inputs at the next frame boundary at the port. What has been taken is paired and accumulated as usual, and only a word or frame left without a partner is flushed. ``STATUS.IDLE`` is set when the block is disabled, no frame is open, the metadata path is flushed, the lanes have drained and no readout or clear runs. Configuration that shapes an accumulation is written only while ``STATUS.IDLE`` is set, so it can never change under a readout, an open frame or a word already in the correction pipeline.
 
-The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 25 MHz from their own ports, and there is no clock mux. ``test_mode`` bypasses the reset synchronizers, and ``scan_en`` holds the clock gates open. Every flop is a scan flop. There are eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``: chains 0 to 6 hold the ``clk`` domain, balanced in length, and chain 7 the ``pclk`` domain. No chain ends on the first stage of a synchronizer. Scan flops replace the flops at the floorplan, and the chains are stitched after global placement in bands of 40 um, each band run in the opposite direction to its neighbour, with a buffer on each scan port. Clock gates (``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper) sit on each bin's statistics registers, on each lane's pipeline and on the configuration registers.
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 25 MHz from their own ports, and there is no clock mux. ``test_mode`` bypasses the reset synchronizers, and ``scan_en`` holds the clock gates open. Every flop is a scan flop. There are eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``: chains 0 to 6 hold the ``clk`` domain, balanced in length, and chain 7 the ``pclk`` domain. No chain ends on the first stage of a synchronizer. Scan flops replace the flops at the floorplan, and the chains are stitched after global placement in bands of 40 um, each band run in the opposite direction to its neighbour, with a buffer on each scan port. Clock gates (``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper) sit on every group of registers that holds its value for most of the workload (Clock gating).
+
+Clock gating
+~~~~~~~~~~~~
+
+A register's power here is almost all internal power at its clock pin, whether its data changes or not: 4.2 to 4.7 uW for a scan flop clocked every cycle at the typical corner, and 0.3 uW behind a closed gate (run route-15, workload activity). Release 1.0 drew 63.4 mW at the workload, of which the flops took 18.2 mW and the clock tree 14.6 mW, while 1,545 of its flops were clocked every cycle and held their value in nearly all of them: the readout sequencer's 874 (3.67 mW, holding 98.9% of cycles) and the delay correction's 671 (3.14 mW, 88.3%). The register file's counters and read-data register (288 flops) and the metadata word register (96 flops) held in nearly every cycle too. Each such group now has its own gate, whose enable is the condition under which its registers load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable
+     - Open at the workload
+   * - ``u_lane[0-3].u_clock_gate``
+     - a lane's pipeline (418 flops)
+     - a command taken, a fill started, or the lane busy
+     - 92.3%
+   * - ``u_bin_statistics.g_bin[b].u_clock_gate``
+     - a bin's count and delay sum (58 flops)
+     - the bin updated, read or cleared
+     - 0.04%
+   * - ``u_register_file.u_clock_gate``
+     - configuration (146 flops)
+     - a configuration write, or reset
+     - 0.1%
+   * - ``u_register_file.u_counter_gate``
+     - counters and read data (288 flops)
+     - a counter event or clear, an access strobe, or reset
+     - 1.8%
+   * - ``u_readout_sequencer.g_row[s].u_row_gate``
+     - row-buffer slot ``s`` (320 flops)
+     - a row arriving into slot ``s``
+     - 2.4%
+   * - ``u_readout_sequencer.u_header_gate``
+     - header count and delay sum (58 flops)
+     - a header arriving
+     - 0.1%
+   * - ``u_readout_sequencer.u_output_gate``
+     - output and skid data (130 flops)
+     - a beat or the reset marker loaded, or the skid entry valid
+     - 32.1%
+   * - ``u_delay_correction.u_pipeline_gate``
+     - pipeline stages 1 to 6 and the queue entries (656 flops)
+     - a word entering or in the pipeline
+     - 5.1%
+   * - ``u_metadata_input.u_word_gate``
+     - the metadata word (96 flops)
+     - a word accepted at the port
+     - 0.7%
+
+Where the enable equals the load condition (row-buffer slots, header), the registers load unconditionally behind the gate and have no load logic. Valid bits, pointers and counts stay on the free clock. The counter gate is also open during reset, so that a simulation that starts with ``rst_n`` low still clears the counters, which the APB side reads.
+
+The lanes' gates sit at the right level: a lane is busy through a whole shot, and its registers hold in 92.8% of cycles against the gate's 92.3% open, so a finer gate would save little. The bins' gates open for one bin per shot, and the configuration gate only on writes. The spectrum input, the matcher and the control hold in 74% to 95% of cycles but change every other cycle while frames arrive, and together cost 2.4 mW in release 1.0, so they stay on the free clock.
+
+An enable must settle before the gate's clock pin rises, and that pin sits above the gate's own tree, ahead of the registers that launch the enable. Each enable's budget is the period less the uncertainty (0.3 ns), the gate's setup (0.27 ns at the slow corner) and the lead of the gate's clock over the mean arrival at the registers (2.272 ns). The leads and slacks below are those of run route-17 at the slow corner on extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable launched by
+     - Lead
+     - Budget
+     - Slack at sign-off
+   * - ``u_lane0`` to ``u_lane3``
+     - the matcher's command and the lane's own control, in the south region, up to 1.7 mm from the gate
+     - 0.79 to 1.31 ns
+     - 7.83 to 8.35 ns
+     - 3.17 to 5.19 ns
+   * - ``g_bin[b]``
+     - the statistics unit's request registers beside the gate
+     - 0.79 to 1.05 ns
+     - 8.09 to 8.35 ns
+     - 5.48 to 6.14 ns
+   * - ``u_register_file`` (both)
+     - the synchronized APB request, the access decoder and the matcher's count events
+     - 0.89 ns
+     - 8.25 ns
+     - 1.06 to 1.27 ns
+   * - ``g_row[s]``
+     - the four lanes' read-valid registers in the channels and the slot pointer
+     - 1.24 ns
+     - 7.90 ns
+     - 4.66 to 4.90 ns
+   * - ``u_header_gate``, ``u_output_gate``
+     - the readout's own control registers
+     - 0.73 to 0.78 ns
+     - 8.36 to 8.41 ns
+     - 6.30 to 7.66 ns
+   * - ``u_pipeline_gate``
+     - the metadata word's valid bit and the pipeline's valid bits
+     - 0.99 ns
+     - 8.15 ns
+     - 6.58 ns
+   * - ``u_word_gate``
+     - the ``meta_valid`` port, 4.9 ns after the mean arrival, and the registered ``meta_ready``
+     - 0.70 ns
+     - 3.54 ns from the port (9.708 - 0.3 - 0.27 - 0.70 - 4.9)
+     - 2.37 ns
+
+The enables of the register file come through the most logic and keep the least slack. The metadata word's enable has the port's 4.9 ns taken from its budget.
 
 Floorplan
 ---------
@@ -259,6 +360,8 @@ Power: Metal1 rails are tied by via stacks to vertical TopMetal1 straps, which a
 Clock: ``clk`` enters at the southwest corner. The tree is a buffered trunk up the west corridor to the two channels and across the south region, with local clusters of at most eight, since the Liberty fanout limit of 8 binds clock nets too. Macro clock pins hang on the same branches as their capture registers. A clock gate drives a buffer, not eight flops directly.
 
 As built (run route-7), the lanes' clock gates sit at the west ends of their channels, lane 3's at the west end of the band along its row, and are fed by a trunk of six ``sg13g2_buf_16`` up the west corridor. Each SRAM clock pin joins a leaf of its lane, on a leaf that clocks its capture registers where the fanout limit leaves room. A register whose clock pin sees more than 0.18 ns of slew at the slow corner on global routes, such as a lane's flop placed beside the readout's row buffer, gets a clock buffer beside it. A skew step on global routes then removes the tree builder's padding buffers and delays early leaves until every sink lies within 0.4 ns of the latest. The run gave 2.383 ns of insertion and 0.399 ns of skew at the slow corner (own check) and 86 ps of clock-pin slew at the typical corner (sign-off).
+
+With the clock gates for workload power (run route-17), every gate but the lanes' goes to the middle of its registers before the tree is built, and the flow rebuilds the trees of the gates whose registers' box holds no macro: the bins, the configuration and counters, the readout's header and output data and the metadata word. Each tree has leaves over compact groups of eight and buffers above them only as the fanout limit needs (a bin's 58 registers take 9 buffers, where the tree builder had put 25, 17 of them ``sg13g2_buf_16``). Leaves take the smallest clock buffer that keeps their sinks within 0.15 ns of slew at the slow corner. A rebuilt gate takes its clock further up the tree builder's delay chain while that brings its registers nearer the free registers' middle arrival, and a subtree that arrives early as a whole is delayed once ahead of its top, where the skew step had padded each leaf (lane 3 took seven buffers ahead of its gate instead of seven ahead of each of 54 leaves). The tree gave 2.684 ns of insertion but 0.721 ns of skew (own check), over the limit, because the bins' rebuilt trees extract about 0.3 ns earlier than their global-route estimate (open item ``clock-skew``).
 
 Flow margins
 ~~~~~~~~~~~~
@@ -287,14 +390,16 @@ Each stage has a setup margin, derived from how far slack moves from that stage'
 
 The placement margin covers the largest loss of the worst hundred (0.55 ns), and a placement that leaves it is judged fit to go on. The clock-tree margin covers the median loss and the loss of every endpoint near failing there. Repair against both is left to global routing. In route-9 the placement and tree losses reached 3.2 ns on lane 3's address and command registers, whose paths take hold cells at global routing and keep over 0.5 ns of setup slack at sign-off. Global routing repairs setup to its margin. Every endpoint near failing there gained slack by sign-off in route-14, and in route-9 none lost more than 0.16 ns, so 0.2 ns covers them, and no endpoint that met the margin failed at sign-off (own flow-results check). The global-route estimate gives a net 1.54 times its extracted wire capacitance at the median (route-14). This comes from the global router's geometry and not from the layer table, which gives 0.96 of the extraction on the routed wires: nets under 10 um get 2.4 times their routed length from global cells, and nets over 300 um 1.0 times (route-7).
 
-Hold is repaired to a margin of 0.1 ns at the fast corner on global routes. At sign-off the worst hold slack is set by the port registers of ``meta_data`` (+0.060 ns in route-14, +0.071 ns in route-8), whose minimum input delay of 0 counts from the mean clock arrival while their own clock arrives up to 0.03 ns later, then by the readout's row buffer fed from lane 3 and by ``delay_correction``'s queue entries. They lose about 0.03 ns from the estimate to extraction, which the margin covers. The SRAM data pins lose up to 0.15 ns, so each pin under 0.25 ns of hold slack gets a delay cell of its own. Slew and capacitance are repaired with 20% in hand, and every net to 1.2 ns of slew, well inside the cells' own 2.5 ns. After global routing, design rules are repaired once more, and every SRAM pin at risk gets a cell beside it: a delay cell on an input with less than 0.25 ns of hold slack at the fast corner, a buffer on an input over 80% of the 0.595 ns slew limit, and a buffer on an output whose net exceeds 38 fF of its 64 fF limit.
+Hold is repaired to a margin of 0.1 ns at the fast corner on global routes, and once more at the end of global routing, since the placement and routes after the first repair move cells that it had timed (the worst hold slack fell from the margin to -0.05 ns in route-16). The layer table gives each corner its own capacitance (Layer table). With the slow corner's values at every corner, as up to release 1.0, the flow's fast corner saw wires 1.27 times heavier than sign-off, and the SRAM data pins lost up to 0.154 ns of hold slack from global routing to sign-off (route-15). Of that loss, the heavier capacitance gave up to 0.124 ns (63% of the summed loss over 424 pins), the global router's long estimate of short nets up to 0.055 ns (28%, nets under 10 um get 2.4 times their routed length), and the table's per-net error the rest.
+
+With the per-corner values (route-17), the 424 timed SRAM input pins lost at most 0.084 ns from global routing to sign-off and kept at least +0.196 ns. Of the 7,721 endpoints under 0.3 ns of hold slack on global routes, the median lost 0.006 ns, the 99th percentile 0.048 ns, and two lost more than the margin: 0.117 ns, on scan paths from the readout's row buffer into lane 2, which had slack to spare. The worst hold slack at sign-off was +0.024 ns, on a scan path between the row-buffer slots that sat at the margin and lost 0.08 ns. The 0.1 ns margin therefore held on route-17 with little room, and covering every measured move would need 0.12 ns. The SRAM pins' own move is now inside the margin, but route-7's layout timed with the same per-corner values had one address pin that lost 0.138 ns, whose long net the table overestimates, so each SRAM pin under 0.25 ns of hold slack (the margin plus that move, rounded up) still gets a delay cell of its own. Slew and capacitance are repaired with 20% in hand, and every net to 1.2 ns of slew, well inside the cells' own 2.5 ns. After global routing, design rules are repaired once more, and every SRAM pin at risk gets a cell beside it: a delay cell on an input with less than 0.25 ns of hold slack at the fast corner, a buffer on an input over 80% of the 0.595 ns slew limit, and a buffer on an output whose net exceeds 38 fF of its 64 fF limit.
 
 The lanes' clock gates go to the west ends of their channels when the tree is built, after placement has put their enable logic in the south region, and the detailed placer legalizes them there. The enable then crosses up to 1.7 mm against a budget of about 7.9 ns (Budgets). In route-14 the four enables kept at least 5.33 ns at placement, 2.82 ns on the tree with placement parasitics, 2.67 ns on the tree's global routes before any timing repair, and 3.12 ns at sign-off. In route-7, whose placer put lane 1's enable driver further away, that enable read -1.37 ns on the tree's global routes, and the global-route repair mended it. Fixing the gates before global placement met the budget without repair in every run (at least 2.22 ns, route-10), but the gates drew lane 3's control registers to the channel's end, lane 3's clock then arrived 0.6 ns ahead of the latest sink at sign-off, and skew (0.631 ns) and hold (-0.033 ns) failed. In a run that fixed them right after global placement, together with three other changes, the skew step did not converge (insertion 3.68 ns, run cts-6). Fixed on a site at the tree, and not legalized by the detailed placer, they gave a tree 0.33 ns later on global routes from the same placement (route-13 against route-9). The gates are therefore moved at the tree and legalized.
 
 Layer table
 ~~~~~~~~~~~
 
-The flow estimates every net from one resistance and one capacitance per micron of each routing layer, in ``flow/tech/layer_rc.tsv``. ``flow/tech/fit_layer_rc.py`` fits them to a routed run's OpenRCX extraction at the slow corner (``make layer-rc``). The capacitance is the per-layer set that puts the most signal nets within 10% of their extracted total, found by a search that starts from a bounded least-squares fit. A layer that carries no signal wire in the run (Metal1, since signals use Metal2 to Metal5) takes the technology LEF's values. The table in use was fitted on route-7 and scaled by 1.048, the factor that centres the slack move of the worst hundred setup endpoints between the table and the extraction of route-9. Those endpoints sit in the lane channels, where the long nets extract 15 to 22% heavier than the table. On the routed wires of the release run route-14, built with it, the table predicts 83.7% of signal nets within 10%, and moves the worst hundred by -0.05 to +0.25 ns from the table to the extraction. Unscaled, it predicted 84.6% of route-9's nets and moved them by -0.35 to +0.12 ns.
+The flow estimates every net from one resistance and one capacitance per micron of each routing layer, in ``flow/tech/layer_rc.tsv``, with the capacitance scaled for each corner as the sign-off extraction scales it (1.12 at the slow corner, 1.0 at the typical, 0.88 at the fast) and the resistance the same at every corner. ``flow/tech/fit_layer_rc.py`` fits them to a routed run's OpenRCX extraction at the slow corner (``make layer-rc``). The capacitance is the per-layer set that puts the most signal nets within 10% of their extracted total, found by a search that starts from a bounded least-squares fit. A layer that carries no signal wire in the run (Metal1, since signals use Metal2 to Metal5) takes the technology LEF's values. The table in use was fitted on route-7 and scaled by 1.048, the factor that centres the slack move of the worst hundred setup endpoints between the table and the extraction of route-9. Those endpoints sit in the lane channels, where the long nets extract 15 to 22% heavier than the table. On the routed wires of the release run route-14, built with it, the table predicts 83.7% of signal nets within 10%, and moves the worst hundred by -0.05 to +0.25 ns from the table to the extraction. Unscaled, it predicted 84.6% of route-9's nets and moved them by -0.35 to +0.12 ns.
 
 No table of one value per layer reaches the nine in ten nets that the flow results ask for. The extracted capacitance per micron of segments over 20 um on one layer spreads from 98 to 214 aF on Metal4 (10th to 90th percentile, route-7), with the neighbouring wires, and a search over the four layers' values found none above 84.8% on route-7.
 

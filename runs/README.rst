@@ -305,6 +305,16 @@ route.
      - 0
      - 0.708
      - 55.4%
+   * - `route-17 <route-17.rst>`_
+     - 35ff007
+     - release 1.1 candidate, make signoff from a clean checkout (SIGNOFF PASS, 47.1 mW); own skew and table timing missed, not released
+     - +0.450
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 0.718
+     - 55.7%
 
 The runs in short:
 
@@ -370,3 +380,7 @@ The runs in short:
 - route-16 adds the seven clock gates, the per-corner layer table and the tree steps. Power falls to 47.1 mW and
   area to 0.708 mm2, but hold misses by 0.034 ns on row-buffer scan paths and the own check reads 2.808 ns of
   insertion and 0.721 ns of skew, from a far leaf of lane 1 sized down behind a slow edge.
+- route-17 is the release 1.1 candidate: ``make signoff`` from a clean checkout of 35ff007. The sign-off command
+  passes every check with the power goal (47.1 mW, 0.718 mm2), but the own check reads 0.721 ns of clock skew and
+  the layer table moves the worst hundred setup endpoints by up to +0.429 ns, two targets that release 1.0 met, so it
+  is not released.
