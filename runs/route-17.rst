@@ -95,4 +95,6 @@ Power after the clock gates (before: route-15):
 
 The flops fell from 18.2 mW to 10.5 mW and the clock tree from 14.6 mW to 6.9 mW. The readout sequencer's flops draw 0.67 mW (3.67 mW), the delay correction's 0.20 mW (3.14 mW), and the gates open in 0.1% to 32% of cycles. The lanes' 1,672 flops and their trees are now most of what is left outside the SRAMs. The skew step's leaf buffers are gone (692 in route-15): 111 buffers delay early subtrees at their top. The far-sink step, however, gave 324 registers an ``sg13g2_buf_8`` of their own (3 in route-15), 7,642 um2, 315 of them in the bins, whose compact trees left small leaves on long wires and their clock pins over 0.18 ns of slew on global routes. The root carries 26 delay buffers (23).
 
+Every hand-off view read back, and the Liberty models met flat timing within 6 ps at every port (largest +5.8 ps of setup at ``readout_tdata[5]``). ``make views-bad`` saw the comparison fail on the model with a shifted arc, as it must, but then stopped: its expected text asked for a difference of -0.1000 ns and the comparison printed -0.0999 ns on this model. The expected line now names the port and the tolerance (``at spec_tvalid, over 0.020 ns``), which all three lines of route-17's log contain.
+
 Not run: ``signoff run --release`` and ``make margins`` on this run. The next run starts from the two misses: the bins' trees against the extraction, and the layer table's timing scale on the new worst endpoints.
