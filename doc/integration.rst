@@ -165,7 +165,7 @@ The chip feeds the straps from horizontal TopMetal2 lines that cross every strap
    * - current per rail, power / 1.2 V (estimate)
      - 52.9 mA into ``VDD`` and out of ``VSS``
    * - current per strap, on average
-     - 2.6 mA, against 60 mA allowed by TopMetal1's DC limit
+     - 2.5 mA, against 60 mA allowed by TopMetal1's DC limit
    * - four instances
      - 254 mW, 211 mA per rail
    * - static IR drop in the block, worst rail (estimate)
@@ -227,7 +227,7 @@ Clocks
 
 Insertion and skew come from the project's clock-tree check, which takes the late rise arrival at every sink with the 5% derate, on its own extraction with the platform's rules. Its limits are 2.7 ns and 0.6 ns at the slow corner. The mean arrival and the spread of the port registers about it are the sign-off command's, on its extraction at each corner. Modes ``func`` and ``shift`` give the same arrivals.
 
-.. list-table:: Clock pins (run route-7)
+.. list-table:: Clock pins (run route-15, which rebuilt route-14)
    :header-rows: 1
 
    * - Pin
@@ -235,19 +235,19 @@ Insertion and skew come from the project's clock-tree check, which takes the lat
      - Load on the chip's driver at the slow corner
      - Driver in the constraints
    * - ``clk``
-     - 5,635, eight of them SRAM clock pins, behind 29 clock gates
-     - 0.22 pF (three ``sg13g2_buf_16`` inputs and 175 fF of wire)
+     - 5,634, eight of them SRAM clock pins, behind 29 clock gates
+     - 0.21 pF (three ``sg13g2_buf_16`` inputs and 162 fF of wire)
      - ``sg13g2_buf_8``
    * - ``pclk``
      - 81
-     - 0.061 pF (one ``sg13g2_buf_16`` input and 45 fF of wire)
+     - 0.059 pF (one ``sg13g2_buf_16`` input and 43 fF of wire)
      - ``sg13g2_buf_8``
 
-The loads are those of the sign-off extraction.
+The loads are those of the sign-off extraction at the slow corner, read with OpenSTA's ``report_net`` on its SPEF, whose capacitance carries the factor of 1.12.
 
 The block's port delays count from the mean arrival of the clock at its own registers, not from the clock pin. The constraints take the reference from the sign-off command's ``at_mean_arrival``. At each corner, it averages the midpoint of the early and late arrival over every register of the clock, leaving out clock gates and macros. Each port delay then refers to the clock pin of the register nearest that mean.
 
-For the chip this means that a register on the chip's side of an interface must be clocked when the block's registers are, at the block's mean arrival. The chip's tree must therefore reach the block's clock pin earlier than its own interface registers by the mean arrival above (``clk``: 2.110 ns slow, 1.352 ns typical, 0.931 ns fast). Any difference comes out of the port budgets below:
+For the chip this means that a register on the chip's side of an interface must be clocked when the block's registers are, at the block's mean arrival. The chip's tree must therefore reach the block's clock pin earlier than its own interface registers by the mean arrival above (``clk``: 2.106 ns slow, 1.346 ns typical, 0.926 ns fast). Any difference comes out of the port budgets below:
 
 - A chip register that launches into the block and is clocked late loses setup in the block. Clocked early, it loses hold in the block. The inputs' hold assumes that data changes no earlier than the mean arrival (minimum input delay 0), and it has little to spare at the fast corner (see Port budgets).
 - A chip register that captures from the block and is clocked early loses setup on the chip's side.
