@@ -1,5 +1,5 @@
 route-16: clock gates on the registers that hold, and the new tree steps
-======================================================================
+========================================================================
 
 ``make signoff NUM_CORES=8`` on the working tree of e76429c with the uncommitted power goal left out: the seven new clock gates (f5b6a2a), the per-corner layer table (60b04c7) and the tree steps of cts-7. It stopped twice at the clock tree and was resumed from the placed design, since the stages repeat from their inputs.
 
