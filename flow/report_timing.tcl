@@ -1,7 +1,7 @@
 source flow/hooks/strict_sdc.tcl
 
 # DESIGN AT THE SLOW CORNER
-source flow/slow_corner.tcl
+source flow/one_corner.tcl
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 

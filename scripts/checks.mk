@@ -168,15 +168,23 @@ own-flow-results-bad:
 # STAGE MARGINS
 # Setup slack of each stage's own estimate against sign-off, from which the margins
 # in flow/flow.mk are derived (placement with ideal clocks, the clock tree on placement
-# parasitics, global routing on its routes).
+# parasitics, global routing on its routes), and hold slack at the fast corner from
+# global routing to sign-off.
 margins: $(OWN_DUMP)/global_route/endpoints.tsv $(OWN_DUMP)/extracted/endpoints.tsv
 	mkdir -p $(OWN_DUMP)/placed $(OWN_DUMP)/clocked
 	ODB=$(OWN_RESULTS)/3_place.odb STAGE=placed SDC=$(FUNC_SDC) TECH_DIR=$(OWN_TECH) OUT=$(OWN_DUMP)/placed \
 	  $(OWN_OPENROAD) flow/parasitics_dump.tcl
 	ODB=$(OWN_RESULTS)/4_cts.odb STAGE=clocked SDC=$(FUNC_SDC) TECH_DIR=$(OWN_TECH) OUT=$(OWN_DUMP)/clocked \
 	  $(OWN_OPENROAD) flow/parasitics_dump.tcl
+	mkdir -p $(OWN_DUMP)/global_route_fast $(OWN_DUMP)/extracted_fast
+	CORNER=fast ODB=$(GLOBAL_ROUTED_ODB) SDC=$(FUNC_SDC) TECH_DIR=$(OWN_TECH) OUT=$(OWN_DUMP)/global_route_fast \
+	  $(OWN_OPENROAD) flow/parasitics_dump.tcl
+	CORNER=fast ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef SDC=$(FUNC_SDC) \
+	  TECH_DIR=$(OWN_TECH) OUT=$(OWN_DUMP)/extracted_fast $(OWN_OPENROAD) flow/parasitics_dump.tcl
 	python3 flow/stage_moves.py --signoff $(OWN_DUMP)/extracted --stage placement=$(OWN_DUMP)/placed \
-	  --stage clock_tree=$(OWN_DUMP)/clocked --stage global_route=$(OWN_DUMP)/global_route
+	  --stage clock_tree=$(OWN_DUMP)/clocked --stage global_route=$(OWN_DUMP)/global_route \
+	  --hold-signoff $(OWN_DUMP)/extracted_fast --hold-stage global_route=$(OWN_DUMP)/global_route_fast \
+	  --hold-margin $$(sed -n "s/^export HOLD_SLACK_MARGIN = //p" flow/flow.mk)
 
 # LAYER TABLE
 # Refits flow/tech/layer_rc.tsv to a routed run's sign-off extraction. Run by hand
