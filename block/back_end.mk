@@ -9,6 +9,10 @@ export CORE_CLOCK = clk
 export CLOCK_INSERTION_TARGET = 2.7
 export CLOCK_SKEW_WINDOW = 0.4
 
-# Every gate but the lanes' gets a tree of its own over its registers. The lanes'
-# registers sit in their channels, where the tree builder's H-trees fit them.
-export GATED_TREE_GATES = ^u_(bin_statistics|register_file|readout_sequencer|delay_correction|metadata_input)\.
+# The readout, register file, delay correction and metadata gates get a tree of
+# their own over their registers. The lanes' registers sit in their channels, where
+# the tree builder's H-trees fit them. The bins keep the tree builder's trees too:
+# their own trees hung small leaves behind slow edges on wires of up to 300 um and
+# left 306 registers over the far-sink limit (route-17), and the bins' gates are
+# open in no cycle of the workload, so their larger trees cost no power.
+export GATED_TREE_GATES = ^u_(register_file|readout_sequencer|delay_correction|metadata_input)\.

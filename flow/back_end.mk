@@ -6,10 +6,15 @@
 # limits every net to a fanout of 8, clock nets included. Wires between tree levels
 # are buffered every 300 um. Leaves and inner levels use sg13g2_buf_8, whose input
 # loads its driver half as much as sg13g2_buf_16 does. The tree builder's dummy loads
-# are inverters outside the clock cell list, so it places none.
+# are inverters outside the clock cell list, so it places none. Clock nets keep the
+# default width and spacing: the layer table and the global-route estimate know no
+# other rule, and in route-17 the 70 nets with the tree builder's wider spacing
+# extracted at 0.65 of the table's capacitance, which put the sinks behind them up
+# to 0.2 ns earlier than the tree was balanced for.
 export CTS_ARGS = -buf_list {$(TECH_CLOCK_BUFFERS)} -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 \
   -sink_clustering_buffer sg13g2_buf_8 -distance_between_buffers 300 -sink_clustering_enable \
-  -sink_clustering_size 8 -sink_clustering_max_diameter 60 -dont_use_dummy_load -repair_clock_nets
+  -sink_clustering_size 8 -sink_clustering_max_diameter 60 -dont_use_dummy_load -repair_clock_nets \
+  -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Gated trees that the block names are rebuilt over compact groups of sinks. Every
@@ -30,3 +35,19 @@ export POST_GLOBAL_ROUTE_TCL = flow/hooks/macro_pins.tcl
 
 # FINISHING
 export SKIP_REPORT_METRICS = 1
+
+# ECO
+# A last stage on the routed database times it with the extraction, which no
+# estimate before it matches, delays the clock subtrees that still arrive early,
+# repairs what setup and hold misses remain and routes the changes. The extraction
+# uses the kit's rules with the layer table's cut resistances, and its capacitance
+# is scaled per corner as the sign-off's is. The hold margin covers the variation
+# between this session's extraction and the sign-off run's.
+export ECO_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export ECO_LAYER_RC = flow/tech/layer_rc.tsv
+export ECO_CORNER_SCALE = slow 1.12 fast 0.88
+export ECO_SKEW_WINDOW = 0.45
+export ECO_CLOCK_ROUNDS = 4
+export ECO_CLOCK_GUARD = 0.05
+export ECO_SETUP_MARGIN = 0.0
+export ECO_HOLD_MARGIN = 0.05

@@ -1,6 +1,39 @@
 source [file dirname [info script]]/stack.tcl
 set block [ord::get_db_block]
 
+# LANE REGISTERS
+# A lane register that the placer put in another lane's channel, such as lane 1's
+# clear flags beside the readout in channel B (route-17), takes its clock over a
+# wire around two macro rows and set the insertion delay. Such registers are moved
+# to the middle of their own lane's channel, above or below where they were, and
+# the repair after global routing buffers the wires that the move leaves. Registers
+# in the south region stay: lane 2's control registers sit there with the logic
+# that they feed, and moved to channel B they lost 1.07 ns of setup (run cts-8).
+set regions [stack::regions]
+set channel_of {0 channel_a 1 channel_a 2 channel_b 3 lane_3}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_lane([0-3])\.} [$inst getName] -> lane]} continue
+  if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} continue
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} continue
+  lassign [$inst getLocation] x y
+  set y [stack::microns $y]
+  set own [dict get $channel_of $lane]
+  lassign [dict get $regions $own] bottom top
+  if {$y >= $bottom && $y <= $top} continue
+  set elsewhere 0
+  dict for {name span} $regions {
+    if {$name ni {channel_a channel_b} || $name eq $own} continue
+    lassign $span low high
+    if {$y >= $low && $y <= $high} { set elsewhere 1 }
+  }
+  if {!$elsewhere} continue
+  $inst setLocation $x [stack::dbu [expr {($bottom + $top) / 2}]]
+  incr moved
+  puts [format "%s moved from y %.1f into %s" [$inst getName] $y $own]
+}
+puts "$moved lane registers moved into their own channel"
+
 # LANE CLOCK GATES
 # Each lane's clock gate goes to the west end of the channel that its macros'
 # pins face, beside the corridor that the clock comes up. The placer puts them
@@ -9,8 +42,6 @@ set block [ord::get_db_block]
 # wire that the move leaves is buffered by the repair after global routing. Fixed
 # on a site instead, before or after placement, the gates gave a tree 0.2 to 0.4 ns
 # later on global routes (route-10 to route-13).
-set regions [stack::regions]
-set channel_of {0 channel_a 1 channel_a 2 channel_b 3 lane_3}
 foreach macro [stack::macros] {
   lassign $macro inst lane kind
   if {$kind ne "sum"} continue

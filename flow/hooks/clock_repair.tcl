@@ -176,14 +176,6 @@ set_propagated_clock [all_clocks]
 set insertion_target $::env(CLOCK_INSERTION_TARGET)
 set skew_window $::env(CLOCK_SKEW_WINDOW)
 
-proc clock_arrivals {clock} {
-  set found {}
-  foreach pin [all_registers -clock_pins -clock $clock] {
-    lappend found [list [get_property $pin arrival_max_rise] $pin]
-  }
-  return [lsort -real -index 0 $found]
-}
-
 proc delay_buffer_on_path {pin} {
   set net [[sta::sta_to_db_pin $pin] getNet]
   while {1} {
@@ -202,7 +194,7 @@ proc delay_buffer_on_path {pin} {
 # after the target, so that every late branch moves at once.
 for {set round 0} {$round < 12} {incr round} {
   set late {}
-  foreach row [lreverse [clock_arrivals $core_clock]] {
+  foreach row [lreverse [gated_trees::clock_arrivals $core_clock]] {
     lassign $row arrival pin
     if {$arrival <= $insertion_target} break
     set buffer [delay_buffer_on_path $pin]
@@ -233,72 +225,10 @@ for {set round 0} {$round < 12} {incr round} {
 # rather than at each of its leaves. Each round puts a buffer ahead of the highest
 # gate or tree buffer whose registers start before the window and end a buffer's
 # delay inside the latest sink.
-proc subtree_arrivals {clock} {
-  set ranges [dict create]
-  foreach pin [all_registers -clock_pins -clock $clock] {
-    set arrival [get_property $pin arrival_max_rise]
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    set path {}
-    while {1} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} break
-      set inst [$driver getInst]
-      set input [$inst findITerm A]
-      if {$input eq "NULL"} { set input [$inst findITerm CLK] }
-      if {$input eq "NULL" || [$input getNet] eq "NULL"} break
-      lappend path $inst
-      set net [$input getNet]
-    }
-    set depth [llength $path]
-    foreach inst $path {
-      if {[dict exists $ranges $inst]} {
-        lassign [dict get $ranges $inst] earliest last level
-        dict set ranges $inst [list [expr {min($earliest, $arrival)}] [expr {max($last, $arrival)}] $level]
-      } else {
-        dict set ranges $inst [list $arrival $arrival $depth]
-      }
-      incr depth -1
-    }
-  }
-  return $ranges
-}
-
 set subtree_buffers 0
-set subtree_step 0.15
 for {set round 0} {$round < 8} {incr round} {
-  set arrivals [clock_arrivals $core_clock]
-  set latest [lindex $arrivals end 0]
-  set floor [expr {$latest - $skew_window}]
-  set ranges [subtree_arrivals $core_clock]
-  set candidates {}
-  dict for {inst range} $ranges {
-    lassign $range earliest last level
-    if {$earliest >= $floor || $last + $subtree_step > $latest} continue
-    lappend candidates [list $level $inst]
-  }
-  set chosen [dict create]
   set additions {}
-  foreach candidate [lsort -integer -index 0 $candidates] {
-    set inst [lindex $candidate 1]
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} { set input [$inst findITerm CLK] }
-    set above [[$input getNet] getFirstOutput]
-    set covered 0
-    while {$above ne "NULL"} {
-      set parent [$above getInst]
-      if {[dict exists $chosen $parent]} {
-        set covered 1
-        break
-      }
-      set parent_input [$parent findITerm A]
-      if {$parent_input eq "NULL"} { set parent_input [$parent findITerm CLK] }
-      if {$parent_input eq "NULL" || [$parent_input getNet] eq "NULL"} break
-      set above [[$parent_input getNet] getFirstOutput]
-    }
-    if {$covered} continue
-    dict set chosen $inst 1
-    lassign [dict get $ranges $inst] earliest last
-    puts [format "%s: registers from %.3f to %.3f ns, a buffer ahead" [$inst getName] $earliest $last]
+  foreach input [gated_trees::early_subtrees $core_clock $skew_window 0.15] {
     lappend additions [list $input sg13g2_buf_2 clock_subtree_buffer_[incr subtree_buffers]]
   }
   if {![llength $additions]} break
@@ -307,7 +237,7 @@ for {set round 0} {$round < 8} {incr round} {
 
 set skew_buffers 0
 for {set round 0} {$round < 8} {incr round} {
-  set arrivals [clock_arrivals $core_clock]
+  set arrivals [gated_trees::clock_arrivals $core_clock]
   set floor [expr {[lindex $arrivals end 0] - $skew_window}]
   set early {}
   foreach row $arrivals {
@@ -326,7 +256,7 @@ for {set round 0} {$round < 8} {incr round} {
   }
   netlist::insert_cells $additions CLOCK
 }
-set arrivals [clock_arrivals $core_clock]
+set arrivals [gated_trees::clock_arrivals $core_clock]
 puts [format "%s sinks from %.3f to %.3f ns, late at the slow corner" $core_clock \
   [lindex $arrivals 0 0] [lindex $arrivals end 0]]
 

@@ -282,4 +282,90 @@ namespace eval ::gated_trees {
     set arrivals [lsort -real $arrivals]
     return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
   }
+
+  # Late arrivals at the slow corner of a clock's register pins, earliest first.
+  proc clock_arrivals {clock} {
+    set found {}
+    foreach pin [all_registers -clock_pins -clock $clock] {
+      lappend found [list [get_property $pin arrival_max_rise] $pin]
+    }
+    return [lsort -real -index 0 $found]
+  }
+
+  proc clock_input {inst} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+    return $input
+  }
+
+  # Earliest and latest register arrival below every tree buffer and gate, and its
+  # depth from the root.
+  proc subtree_arrivals {clock} {
+    set ranges [dict create]
+    foreach pin [all_registers -clock_pins -clock $clock] {
+      set arrival [get_property $pin arrival_max_rise]
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      set path {}
+      while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set input [clock_input $inst]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        lappend path $inst
+        set net [$input getNet]
+      }
+      set depth [llength $path]
+      foreach inst $path {
+        if {[dict exists $ranges $inst]} {
+          lassign [dict get $ranges $inst] earliest last level
+          dict set ranges $inst [list [expr {min($earliest, $arrival)}] [expr {max($last, $arrival)}] $level]
+        } else {
+          dict set ranges $inst [list $arrival $arrival $depth]
+        }
+        incr depth -1
+      }
+    }
+    return $ranges
+  }
+
+  # Clock inputs of the highest subtrees whose registers start more than the window
+  # before the latest sink and end at least a step inside it. A buffer ahead of
+  # each delays the whole subtree once.
+  proc early_subtrees {clock window step} {
+    set arrivals [clock_arrivals $clock]
+    set latest [lindex $arrivals end 0]
+    set floor [expr {$latest - $window}]
+    set ranges [subtree_arrivals $clock]
+    set candidates {}
+    dict for {inst range} $ranges {
+      lassign $range earliest last level
+      if {$earliest >= $floor || $last + $step > $latest} continue
+      lappend candidates [list $level $inst]
+    }
+    set chosen [dict create]
+    set inputs {}
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      set inst [lindex $candidate 1]
+      set input [clock_input $inst]
+      set above [[$input getNet] getFirstOutput]
+      set covered 0
+      while {$above ne "NULL"} {
+        set parent [$above getInst]
+        if {[dict exists $chosen $parent]} {
+          set covered 1
+          break
+        }
+        set parent_input [clock_input $parent]
+        if {$parent_input eq "NULL" || [$parent_input getNet] eq "NULL"} break
+        set above [[$parent_input getNet] getFirstOutput]
+      }
+      if {$covered} continue
+      dict set chosen $inst 1
+      lassign [dict get $ranges $inst] earliest last
+      puts [format "%s: registers from %.3f to %.3f ns, a buffer ahead" [$inst getName] $earliest $last]
+      lappend inputs $input
+    }
+    return $inputs
+  }
 }
