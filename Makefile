@@ -24,6 +24,8 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 PLACED = $(RESULTS)/3_place.odb
 CLOCKED = $(RESULTS)/4_cts.odb
 GLOBAL_ROUTED = $(RESULTS)/5_1_grt.odb
+DETAIL_ROUTED = $(RESULTS)/5_3_fillcell.odb
+ECO = $(RESULTS)/5_4_eco.odb
 ROUTED = $(RESULTS)/5_route.odb
 FINAL = $(RESULTS)/6_final.odb
 GDS = $(RESULTS)/6_final.gds
@@ -48,8 +50,10 @@ FLOORPLAN_INPUTS = $(FRONT_CONFIG) $(FLOORPLAN_HOOKS) $(GENERATED)
 PLACE_INPUTS = $(FRONT_CONFIG) $(PLACE_HOOKS) $(GENERATED)
 CTS_INPUTS = $(BACK_CONFIG) $(CTS_HOOKS) $(SDC_INPUTS)
 ROUTE_INPUTS = $(BACK_CONFIG) $(ROUTE_HOOKS)
+ECO_INPUTS = $(BACK_CONFIG) flow/eco.tcl flow/eco_timing.tcl flow/eco_figures.tcl flow/hooks/gated_trees.tcl flow/hooks/netlist.tcl flow/hooks/fastroute.tcl \
+  flow/tech/layer_rc.tsv $(SDC_INPUTS)
 
-.PHONY: tech synth synth-units floorplan place place-report cts grt route final gds picture routed-picture ci-flow \
+.PHONY: tech synth synth-units floorplan place place-report cts grt route eco final gds picture routed-picture ci-flow \
   signoff-early check-floorplan check-floorplan-bad signoff-ci ci signoff clean-flow FORCE
 
 tech: $(TECH_DIR)/tech.mk
@@ -59,6 +63,7 @@ place: $(PLACED)
 cts: $(CLOCKED)
 grt: $(GLOBAL_ROUTED)
 route: $(ROUTED)
+eco: $(ECO)
 final: $(FINAL)
 gds: $(GDS)
 
@@ -70,7 +75,8 @@ $(STAMPS)/%.hash: FORCE
 	@{ echo "$(MACROS) $(RTL_FILES)"; cat $($*_INPUTS); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(STAMPS)/SYNTH.hash $(STAMPS)/FLOORPLAN.hash $(STAMPS)/PLACE.hash $(STAMPS)/CTS.hash $(STAMPS)/ROUTE.hash: $(TECH_DIR)/tech.mk
+$(STAMPS)/SYNTH.hash $(STAMPS)/FLOORPLAN.hash $(STAMPS)/PLACE.hash $(STAMPS)/CTS.hash $(STAMPS)/ROUTE.hash \
+  $(STAMPS)/ECO.hash: $(TECH_DIR)/tech.mk
 
 # TECHNOLOGY SETUP
 $(TECH_DIR)/tech.mk: $(STAMPS)/TECH.hash
@@ -111,8 +117,22 @@ $(CLOCKED): $(STAMPS)/CTS.hash $(PLACED)
 $(GLOBAL_ROUTED): $(STAMPS)/ROUTE.hash $(CLOCKED)
 	$(ORFS) do-5_1_grt
 
-$(ROUTED): $(GLOBAL_ROUTED)
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(DETAIL_ROUTED): $(GLOBAL_ROUTED)
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# ECO
+# The routed database is timed with its extraction and mended, and the result
+# takes the place of the stock routed database ahead of finishing.
+$(ECO): $(STAMPS)/ECO.hash $(DETAIL_ROUTED)
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $@
+	$(ORFS) run RUN_SCRIPT=flow/eco_figures.tcl RUN_LOG_NAME_STEM=5_4_eco_figures
+	grep -q "^eco after" $(LOGS)/5_4_eco_figures.log
+
+$(ROUTED): $(ECO)
+	cp $(ECO) $(ROUTED)
+	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 
 # FINISHING
 $(FINAL): $(ROUTED)

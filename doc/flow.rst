@@ -29,8 +29,8 @@ Files
      - hooks that serve any block (tracks, routing layers, scan replacement, rows, checks, clock and macro pin repair)
    * - ``flow/report_timing.tcl``, ``flow/picture.tcl``, ``flow/unit_cells.tcl``
      - placement timing report, layout pictures, cells by module
-   * - ``flow/slow_corner.tcl``, ``flow/parasitics_dump.tcl``
-     - the design at the slow corner, and the net and endpoint dump that the flow results check and the layer refit read
+   * - ``flow/one_corner.tcl``, ``flow/parasitics_dump.tcl``
+     - the design at one corner (the slow one unless ``CORNER`` names another), and the dump of nets, endpoints, clock pins and worst paths that the flow results check, the layer refit, ``flow/stage_moves.py`` and ``flow/clock_moves.py`` read
    * - ``block/block.mk``
      - the block's name, macros, synthesis clock period, constraints and the hook files of each stage
    * - ``block/config.mk``
@@ -166,17 +166,18 @@ Global placement is timing and routability driven, at the block's ``PLACE_DENSIT
 Clock tree
 ~~~~~~~~~~
 
-The block's ``block/hooks/clock_tree.tcl`` prepares the tree. It moves each lane's clock gate to the west end of the channel that its macros face, and every other clock gate to the middle of the registers that it drives, where the detailed placer legalizes them. It also takes the macros' clock pins off their nets. The tree builder then runs with ``CTS_ARGS`` from ``flow/back_end.mk``:
+The block's ``block/hooks/clock_tree.tcl`` prepares the tree. It moves a lane's registers that the placer put in another lane's channel into the middle of their own (lane 1's five clear and valid flags in channel B on route-17's placement), each lane's clock gate to the west end of the channel that its macros face, and every other clock gate to the middle of the registers that it drives, where the detailed placer legalizes them. It also takes the macros' clock pins off their nets. The tree builder then runs with ``CTS_ARGS`` from ``flow/back_end.mk``:
 
 - root buffer ``sg13g2_buf_16``, inner levels and leaves ``sg13g2_buf_8``, whose input loads its driver half as much;
 - leaf clusters of at most eight sinks within 60 um, because the kit's Liberty limits every net to a fanout of 8, clock nets included;
 - a buffer every 300 um between levels;
-- no dummy loads, which would be inverters outside the clock cell list.
+- no dummy loads, which would be inverters outside the clock cell list;
+- no non-default rule on any clock net (``-apply_ndr none``). The layer table and the global-route estimate know only the default width and spacing, and in route-17 the 70 nets that the tree builder had given double spacing extracted at 0.65 of their estimate, which left the branches below them up to 0.2 ns earlier than the tree was balanced for (runs/moves-17.rst).
 
 The stock timing repair of this stage is skipped (``SKIP_CTS_REPAIR_TIMING``). ``flow/hooks/clock_repair.tcl`` runs once the tree is built:
 
 #. It sources the block's ``CLOCK_TREE_EDIT_TCL`` (``block/hooks/clock_trunk.tcl``), which joins each macro to a leaf of its lane and feeds the lanes' gates from a trunk of ``sg13g2_buf_16`` up the west corridor.
-#. The tree below each gate that ``GATED_TREE_GATES`` matches is replaced by one of its own (``flow/hooks/gated_trees.tcl``): the sinks are halved along the longer side of their box until each group holds at most eight, each group gets a leaf at its centre, and levels of ``sg13g2_buf_8`` above the leaves follow only as the fanout limit needs. The tree builder instead spans the whole box of a gate's registers with an H-tree, which for 58 bin registers spread along their data path is 25 buffers, 17 of them ``sg13g2_buf_16``.
+#. The tree below each gate that ``GATED_TREE_GATES`` matches is replaced by one of its own (``flow/hooks/gated_trees.tcl``): the sinks are halved along the longer side of their box until each group holds at most eight, each group gets a leaf at its centre, and levels of ``sg13g2_buf_8`` above the leaves follow only as the fanout limit needs. The tree builder instead spans the whole box of a gate's registers with an H-tree, which for 58 bin registers spread along their data path is 25 buffers, 17 of them ``sg13g2_buf_16``. The bins keep those trees all the same: their own trees hung ``sg13g2_buf_4`` leaves behind slow edges on wires of up to 300 um, and 306 of their registers then needed a far-sink buffer (route-17), while the bins' gates are open in no cycle of the workload, so the larger trees cost no power.
 #. Every leaf of the tree, a buffer that drives only registers and macros, takes the smallest of ``CLOCK_LEAF_BUFFERS`` that keeps its sinks within ``CLOCK_LEAF_SLEW`` (0.15 ns) at the slow corner on placement estimates. A leaf whose own input edge is slower than that, at the end of a long wire, keeps its size.
 #. A rebuilt gate takes its clock further up the buffers that feed it, one at a time, while that brings its registers' middle arrival closer to that of the registers that no gate drives. The tree builder had balanced its own, deeper gated trees with chains of delay buffers ahead of the gates.
 #. Tree buffers left without loads are removed.
@@ -220,7 +221,20 @@ Each kind missed at sign-off after the stock repair, by what extraction adds to 
 Detailed routing and finishing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Detailed routing, fill, the final database and the GDS use the stock ORFS steps on the same layers, with the metrics report skipped (``SKIP_REPORT_METRICS``).
+Detailed routing and fill use the stock ORFS steps on the same layers (``5_3_fillcell.odb``). The ECO stage below follows, its database becomes ``5_route.odb``, and the final database and the GDS use the stock steps, with the metrics report skipped (``SKIP_REPORT_METRICS``).
+
+ECO
+~~~
+
+``flow/eco.tcl`` (``make eco``) is the last stage on the routed database and writes ``5_4_eco.odb``. It times what no estimate before it sees:
+
+#. The routed wires are extracted with the kit's OpenRCX rules (``ECO_RCX_RULES``) and the layer table's cut resistances, and the capacitance is scaled for each corner as the sign-off extraction scales it (``ECO_CORNER_SCALE``). The constraints, with their on-chip variation, are read with the tree built.
+#. ``eco before`` lines give the ``CORE_CLOCK`` sinks' spread at the slow corner and the worst setup and hold slack at each corner.
+#. Subtrees that still start more than ``ECO_SKEW_WINDOW`` (0.45 ns) before the latest sink and end at least 0.15 ns inside it get an ``sg13g2_buf_2`` ahead of their top, for up to ``ECO_CLOCK_ROUNDS`` rounds, by the same rule as the tree stage (``gated_trees::early_subtrees``). A buffer whose subtree then ends within ``ECO_CLOCK_GUARD`` (0.05 ns) of the latest sink is taken out again, because its routed wires will add to its delay.
+#. Setup is repaired to ``ECO_SETUP_MARGIN`` (0) and hold to ``ECO_HOLD_MARGIN`` (0.05 ns), which covers the difference between this extraction and the sign-off run's.
+#. Fill is removed, the cells that the stage added or resized are legalized while every other cell is locked, and the global routes of the changed nets are renewed inside one incremental global route.
+#. Every signal and clock wire is taken up and the design is detailed-routed again from its global routes, with up to three rounds of antenna repair, and filled. The detailed router cannot take its own routes back on this kit: it reads its off-track jogs to ports and macro pins as non-orthogonal wires and stops (DRT-1010), and with those nets taken up it still read 294,419 violations after three passes over route-17's wires.
+#. ``flow/eco_figures.tcl`` extracts the result in a session of its own and writes ``eco after`` lines with the same figures. A second extraction in the ECO's own session read 1.27 times the capacitance of the first on unchanged wires. The stage stops if it writes no database or no figures.
 
 Margins
 -------
@@ -264,7 +278,7 @@ The flow estimates parasitics from one resistance and one capacitance per micron
 #. ``LAYER_RC_TIMING_SCALE`` multiplies the fitted capacitance. It is found on a run built with the table, by timing the worst hundred setup endpoints with the table's values on the routed wires and with the extraction (``make own-flow-results``), and taking the factor that centres their slack move on zero. Each 3% of scale shifts the move by about 0.08 ns.
 #. Each corner gets its own capacitance column, the slow value times the sign-off extraction's factor for that corner over its slow factor (``LAYER_RC_CORNER_SCALE``: 1.12 slow, 1.0 typical, 0.88 fast). Resistance is the same at every corner, as in the extraction.
 
-``layer_rc.tcl`` sets each corner of ``CORNERS`` by name (``set_layer_rc -corner``). A session that times one corner and defines none, such as ``flow/slow_corner.tcl`` and the own clock-tree check, sources ``layer_rc_slow.tcl`` instead, which ``flow/tech/setup.tcl`` writes for each column, because ``set_layer_rc -corner`` stops on a corner that the session lacks. With one table for every corner, the flow's hold repair at the fast corner saw wires 1.27 times heavier than sign-off does.
+``layer_rc.tcl`` sets each corner of ``CORNERS`` by name (``set_layer_rc -corner``). A session that times one corner and defines none, such as ``flow/one_corner.tcl`` and the own clock-tree check, sources ``layer_rc_slow.tcl`` or its own corner's file instead, which ``flow/tech/setup.tcl`` writes for each column, because ``set_layer_rc -corner`` stops on a corner that the session lacks. With one table for every corner, the flow's hold repair at the fast corner saw wires 1.27 times heavier than sign-off does.
 
 ``flow/table_parasitics.tcl`` writes the SPEF with the table's values on the routed wires. OpenRCX builds the RC tree with one resistor per shape, and the script then sets each wire's resistance and capacitance from the table and each via's resistance, and clears the coupling capacitance. ``CHECK_NETS`` prints the values of chosen nets segment by segment. OpenRCX's own ``extract_parasitics -lef_rc`` stops with a segmentation fault in OpenROAD 26Q2.
 
