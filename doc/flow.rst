@@ -230,8 +230,8 @@ ECO
 
 #. The routed wires are extracted with the kit's OpenRCX rules (``ECO_RCX_RULES``) and the layer table's cut resistances, and the capacitance is scaled for each corner as the sign-off extraction scales it (``ECO_CORNER_SCALE``). The constraints, with their on-chip variation, are read with the tree built.
 #. ``eco before`` lines give the ``CORE_CLOCK`` sinks' spread at the slow corner and the worst setup and hold slack at each corner.
-#. Subtrees that still start more than ``ECO_SKEW_WINDOW`` (0.45 ns) before the latest sink and end at least 0.15 ns inside it get an ``sg13g2_buf_2`` ahead of their top, for up to ``ECO_CLOCK_ROUNDS`` rounds, by the same rule as the tree stage (``gated_trees::early_subtrees``). A buffer whose subtree then ends within ``ECO_CLOCK_GUARD`` (0.05 ns) of the latest sink is taken out again, because its routed wires will add to its delay.
-#. Setup is repaired to ``ECO_SETUP_MARGIN`` (0) and hold to ``ECO_HOLD_MARGIN`` (0.05 ns), which covers the difference between this extraction and the sign-off run's.
+#. Subtrees that still start more than ``ECO_SKEW_WINDOW`` (0.45 ns) before the latest sink and end at least 0.15 ns inside it get an ``sg13g2_buf_2`` ahead of their top, for up to ``ECO_CLOCK_ROUNDS`` rounds, by the same rule as the tree stage (``gated_trees::early_subtrees``). A buffer whose subtree then ends within ``ECO_CLOCK_GUARD`` (0.1 ns) of the latest sink is taken out again, because its routed wires will add to its delay (up to 0.08 ns on route-17).
+#. Setup is repaired to ``ECO_SETUP_MARGIN`` (0) and hold to ``ECO_HOLD_MARGIN`` (0.08 ns), which covers the moves of the full detailed route below (up to 0.05 ns of hold on route-17).
 #. Fill is removed, the cells that the stage added or resized are legalized while every other cell is locked, and the global routes of the changed nets are renewed inside one incremental global route.
 #. Every signal and clock wire is taken up and the design is detailed-routed again from its global routes, with up to three rounds of antenna repair, and filled. The detailed router cannot take its own routes back on this kit: it reads its off-track jogs to ports and macro pins as non-orthogonal wires and stops (DRT-1010), and with those nets taken up it still read 294,419 violations after three passes over route-17's wires.
 #. ``flow/eco_figures.tcl`` extracts the result in a session of its own and writes ``eco after`` lines with the same figures. A second extraction in the ECO's own session read 1.27 times the capacitance of the first on unchanged wires. The stage stops if it writes no database or no figures.

@@ -41,13 +41,15 @@ export SKIP_REPORT_METRICS = 1
 # estimate before it matches, delays the clock subtrees that still arrive early,
 # repairs what setup and hold misses remain and routes the changes. The extraction
 # uses the kit's rules with the layer table's cut resistances, and its capacitance
-# is scaled per corner as the sign-off's is. The hold margin covers the variation
-# between this session's extraction and the sign-off run's.
+# is scaled per corner as the sign-off's is. The stage routes every net again, and on
+# route-17 that moved hold slack by up to 0.05 ns and a delayed subtree's arrival by
+# up to 0.08 ns more than this session saw, which the hold margin and the clock
+# guard cover.
 export ECO_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export ECO_LAYER_RC = flow/tech/layer_rc.tsv
 export ECO_CORNER_SCALE = slow 1.12 fast 0.88
 export ECO_SKEW_WINDOW = 0.45
 export ECO_CLOCK_ROUNDS = 4
-export ECO_CLOCK_GUARD = 0.05
+export ECO_CLOCK_GUARD = 0.1
 export ECO_SETUP_MARGIN = 0.0
-export ECO_HOLD_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.08

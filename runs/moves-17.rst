@@ -65,7 +65,7 @@ What followed
 -------------
 
 - Clock nets keep the default rule (``-apply_ndr none``), so that both estimates hold for every clock net as they do for the 1,370 default-rule ones.
-- A lane's registers that the placer put in another lane's channel are moved into their own before the tree is built (five of lane 1, 23 of lane 2 on this placement).
-- Leaves are sized again on global routes before the far-sink step.
+- A lane's registers that the placer put in another lane's channel are moved into their own before the tree is built (lane 1's five flags on this placement).
+- The bins go back to the tree builder's trees, whose leaves do not hang behind slow edges.
 - The ECO stage times the routed database with its extraction and delays the subtrees that are still early.
 - The table is judged again on the release run.
