@@ -187,7 +187,7 @@ The stock timing repair of this stage is skipped (``SKIP_CTS_REPAIR_TIMING``). `
 #. Each clock pin of ``CORE_CLOCK`` with more than 0.18 ns of slew at the slow corner gets an ``sg13g2_buf_8`` beside it.
 #. Padding buffers of the tree builder are taken off while sinks arrive after ``CLOCK_INSERTION_TARGET``: each round removes the nearest one above every such sink, for up to twelve rounds.
 #. A subtree that arrives early as a whole is delayed once ahead of its top. In each of up to eight rounds, an ``sg13g2_buf_2`` goes ahead of the highest gate or tree buffer whose registers start earlier than ``CLOCK_SKEW_WINDOW`` below the latest sink and end at least 0.15 ns before it. Lane 3, which the trunk reaches first, took seven of them ahead of its gate, where padding its leaves had taken seven at each of 54 leaves.
-#. Each leaf whose sinks still arrive earlier than the window gets an ``sg13g2_buf_2`` ahead of it, for up to eight rounds.
+#. Each leaf whose sinks still arrive earlier than the window gets an ``sg13g2_buf_2`` ahead of it, for up to eight rounds, unless a sink below the same leaf, directly or through a clock gate, arrives within 0.15 ns of the latest. In route-19 such a leaf was delayed, and the latest sink rose by 0.1 ns in each of eight rounds (2.59 to 3.43 ns on global routes).
 #. The constraints are read again with the tree marked as built, since port delays count from the mean arrival at the registers. ``FLOW_SDC`` names the file, because ORFS clears ``SDC_FILE`` in this stage.
 #. The tree figures go to ``cts_latency.rpt``, ``cts_skew.rpt`` and ``cts_tree.rpt``, the slack summary against ``CTS_SETUP_MARGIN`` to ``cts_summary.txt``, and ``check_place.tcl`` runs again.
 

@@ -235,16 +235,23 @@ for {set round 0} {$round < 8} {incr round} {
   netlist::insert_cells $additions CLOCK
 }
 
+# A leaf with a sink below it, directly or through a clock gate, within a buffer's
+# delay of the latest one is left alone: in route-19 such a leaf was delayed, and
+# the latest sink rose by 0.1 ns in each of eight rounds (2.59 to 3.43 ns).
 set skew_buffers 0
 for {set round 0} {$round < 8} {incr round} {
   set arrivals [gated_trees::clock_arrivals $core_clock]
-  set floor [expr {[lindex $arrivals end 0] - $skew_window}]
+  set latest [lindex $arrivals end 0]
+  set floor [expr {$latest - $skew_window}]
+  set ranges [gated_trees::subtree_arrivals $core_clock]
   set early {}
   foreach row $arrivals {
     lassign $row arrival pin
     if {$arrival >= $floor} break
-    set leaf [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-    dict set early [$leaf getInst] 1
+    set leaf [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+    lassign [dict get $ranges $leaf] earliest last
+    if {$last + 0.15 > $latest} continue
+    dict set early $leaf 1
   }
   if {![dict size $early]} break
   puts [format "round %d: %d leaves before %.3f ns" $round [dict size $early] $floor]
