@@ -361,7 +361,9 @@ Clock: ``clk`` enters at the southwest corner. The tree is a buffered trunk up t
 
 As built (run route-7), the lanes' clock gates sit at the west ends of their channels, lane 3's at the west end of the band along its row, and are fed by a trunk of six ``sg13g2_buf_16`` up the west corridor. Each SRAM clock pin joins a leaf of its lane, on a leaf that clocks its capture registers where the fanout limit leaves room. A register whose clock pin sees more than 0.18 ns of slew at the slow corner on global routes, such as a lane's flop placed beside the readout's row buffer, gets a clock buffer beside it. A skew step on global routes then removes the tree builder's padding buffers and delays early leaves until every sink lies within 0.4 ns of the latest. The run gave 2.383 ns of insertion and 0.399 ns of skew at the slow corner (own check) and 86 ps of clock-pin slew at the typical corner (sign-off).
 
-With the clock gates for workload power (run route-17), every gate but the lanes' goes to the middle of its registers before the tree is built, and the flow rebuilds the trees of the gates whose registers' box holds no macro: the bins, the configuration and counters, the readout's header and output data and the metadata word. Each tree has leaves over compact groups of eight and buffers above them only as the fanout limit needs (a bin's 58 registers take 9 buffers, where the tree builder had put 25, 17 of them ``sg13g2_buf_16``). Leaves take the smallest clock buffer that keeps their sinks within 0.15 ns of slew at the slow corner. A rebuilt gate takes its clock further up the tree builder's delay chain while that brings its registers nearer the free registers' middle arrival, and a subtree that arrives early as a whole is delayed once ahead of its top, where the skew step had padded each leaf (lane 3 took seven buffers ahead of its gate instead of seven ahead of each of 54 leaves). The tree gave 2.684 ns of insertion but 0.721 ns of skew (own check), over the limit, because the bins' rebuilt trees extract about 0.3 ns earlier than their global-route estimate (open item ``clock-skew``).
+With the clock gates for workload power (run route-17), every gate but the lanes' goes to the middle of its registers before the tree is built, and the flow rebuilds the trees of the gates whose registers' box holds no macro: the bins, the configuration and counters, the readout's header and output data and the metadata word. Each tree has leaves over compact groups of eight and buffers above them only as the fanout limit needs (a bin's 58 registers take 9 buffers, where the tree builder had put 25, 17 of them ``sg13g2_buf_16``). Leaves take the smallest clock buffer that keeps their sinks within 0.15 ns of slew at the slow corner. A rebuilt gate takes its clock further up the tree builder's delay chain while that brings its registers nearer the free registers' middle arrival, and a subtree that arrives early as a whole is delayed once ahead of its top, where the skew step had padded each leaf (lane 3 took seven buffers ahead of its gate instead of seven ahead of each of 54 leaves). The tree gave 2.684 ns of insertion but 0.721 ns of skew (own check), over the limit.
+
+The cause lay in the estimates, not in the gated trees as such (run moves-17). The tree builder had given 70 clock nets (its root, its delay chains and every gate's output) double spacing, which neither the layer table nor the global-route estimate knows, and those nets extract at 0.65 of the estimate. Branches that pass many of them (the bins, the free registers of the matcher and spectrum input, and the rebuilt trees behind the weak gate cells) therefore arrived up to 0.2 ns earlier than the tree had been balanced for, while the lanes, which set the insertion delay, pass few. Every clock net now keeps the default rule, and both estimates then hold for clock nets as for signal nets. The bins keep the tree builder's trees: their own trees hung small leaves behind slow edges, 306 of their registers needed a far-sink buffer, and the bins' gates are open in no cycle of the workload, so a larger tree there costs no power. A lane register that the placer puts in another lane's channel (lane 1's clear and valid flags beside the readout in channel B) is moved into its own before the tree is built, since its leaf otherwise runs around two macro rows. The ECO stage on the routed database delays a subtree that the extraction still shows early. Built so, route-18 gave 2.457 ns of insertion and 0.434 ns of skew at the slow corner (own check), with the same 6.8 mW in the tree, and route-20, with the refitted layer table, 2.491 ns and 0.498 ns. A last leaf step delays leaves that are still early, but never one with a sink below it, directly or through a gate, within 0.15 ns of the latest: in route-19 such a leaf was delayed round after round, and the latest sink rose from 2.59 to 3.43 ns on global routes.
 
 Flow margins
 ~~~~~~~~~~~~
@@ -392,14 +394,20 @@ The placement margin covers the largest loss of the worst hundred (0.55 ns), and
 
 Hold is repaired to a margin of 0.1 ns at the fast corner on global routes, and once more at the end of global routing, since the placement and routes after the first repair move cells that it had timed (the worst hold slack fell from the margin to -0.05 ns in route-16). The layer table gives each corner its own capacitance (Layer table). With the slow corner's values at every corner, as up to release 1.0, the flow's fast corner saw wires 1.27 times heavier than sign-off, and the SRAM data pins lost up to 0.154 ns of hold slack from global routing to sign-off (route-15). Of that loss, the heavier capacitance gave up to 0.124 ns (63% of the summed loss over 424 pins), the global router's long estimate of short nets up to 0.055 ns (28%, nets under 10 um get 2.4 times their routed length), and the table's per-net error the rest.
 
-With the per-corner values (route-17), the 424 timed SRAM input pins lost at most 0.084 ns from global routing to sign-off and kept at least +0.196 ns. Of the 7,721 endpoints under 0.3 ns of hold slack on global routes, the median lost 0.006 ns, the 99th percentile 0.048 ns, and two lost more than the margin: 0.117 ns, on scan paths from the readout's row buffer into lane 2, which had slack to spare. The worst hold slack at sign-off was +0.024 ns, on a scan path between the row-buffer slots that sat at the margin and lost 0.08 ns. The 0.1 ns margin therefore held on route-17 with little room, and covering every measured move would need 0.12 ns. The SRAM pins' own move is now inside the margin, but route-7's layout timed with the same per-corner values had one address pin that lost 0.138 ns, whose long net the table overestimates, so each SRAM pin under 0.25 ns of hold slack (the margin plus that move, rounded up) still gets a delay cell of its own. Slew and capacitance are repaired with 20% in hand, and every net to 1.2 ns of slew, well inside the cells' own 2.5 ns. After global routing, design rules are repaired once more, and every SRAM pin at risk gets a cell beside it: a delay cell on an input with less than 0.25 ns of hold slack at the fast corner, a buffer on an input over 80% of the 0.595 ns slew limit, and a buffer on an output whose net exceeds 38 fF of its 64 fF limit.
+With the per-corner values (route-17), the 424 timed SRAM input pins lost at most 0.084 ns from global routing to sign-off and kept at least +0.196 ns. Of the 7,721 endpoints under 0.3 ns of hold slack on global routes, the median lost 0.006 ns, the 99th percentile 0.048 ns, and two lost more than the margin: 0.117 ns, on scan paths from the readout's row buffer into lane 2, which had slack to spare. The worst hold slack at sign-off was +0.024 ns, on a scan path between the row-buffer slots that sat at the margin and lost 0.08 ns. The 0.1 ns margin therefore held on route-17 with little room, and covering every measured move would need 0.12 ns.
+
+Since route-18 the ECO stage repairs hold once more on the extraction, to 0.08 ns, which covers the moves of its own full detailed route (up to 0.05 ns on route-17's layout). On the release candidate route-20 (``make margins``, fast corner, functional constraints), of the 8,175 endpoints under 0.3 ns of hold slack on global routes the median lost 0.004 ns, the 99th percentile 0.048 ns and the largest 0.113 ns (``readout_tdata[61]``, an output port, +0.290 to +0.177 ns); two lost more than 0.1 ns, both with over 0.17 ns left. The worst hold at sign-off was +0.058 ns (route-18: +0.061 ns, largest loss 0.100 ns). The global-route margin of 0.1 ns stays: what it misses by a few picoseconds, the ECO stage's repair on the extraction catches (26 endpoints in route-20, 78 in route-18).
+
+The SRAM pins' own move is now inside the margin, but route-7's layout timed with the same per-corner values had one address pin that lost 0.138 ns, whose long net the table overestimates, so each SRAM pin under 0.25 ns of hold slack (the margin plus that move, rounded up) still gets a delay cell of its own. Slew and capacitance are repaired with 20% in hand, and every net to 1.2 ns of slew, well inside the cells' own 2.5 ns. After global routing, design rules are repaired once more, and every SRAM pin at risk gets a cell beside it: a delay cell on an input with less than 0.25 ns of hold slack at the fast corner, a buffer on an input over 80% of the 0.595 ns slew limit, and a buffer on an output whose net exceeds 38 fF of its 64 fF limit.
 
 The lanes' clock gates go to the west ends of their channels when the tree is built, after placement has put their enable logic in the south region, and the detailed placer legalizes them there. The enable then crosses up to 1.7 mm against a budget of about 7.9 ns (Budgets). In route-14 the four enables kept at least 5.33 ns at placement, 2.82 ns on the tree with placement parasitics, 2.67 ns on the tree's global routes before any timing repair, and 3.12 ns at sign-off. In route-7, whose placer put lane 1's enable driver further away, that enable read -1.37 ns on the tree's global routes, and the global-route repair mended it. Fixing the gates before global placement met the budget without repair in every run (at least 2.22 ns, route-10), but the gates drew lane 3's control registers to the channel's end, lane 3's clock then arrived 0.6 ns ahead of the latest sink at sign-off, and skew (0.631 ns) and hold (-0.033 ns) failed. In a run that fixed them right after global placement, together with three other changes, the skew step did not converge (insertion 3.68 ns, run cts-6). Fixed on a site at the tree, and not legalized by the detailed placer, they gave a tree 0.33 ns later on global routes from the same placement (route-13 against route-9). The gates are therefore moved at the tree and legalized.
 
 Layer table
 ~~~~~~~~~~~
 
-The flow estimates every net from one resistance and one capacitance per micron of each routing layer, in ``flow/tech/layer_rc.tsv``, with the capacitance scaled for each corner as the sign-off extraction scales it (1.12 at the slow corner, 1.0 at the typical, 0.88 at the fast) and the resistance the same at every corner. ``flow/tech/fit_layer_rc.py`` fits them to a routed run's OpenRCX extraction at the slow corner (``make layer-rc``). The capacitance is the per-layer set that puts the most signal nets within 10% of their extracted total, found by a search that starts from a bounded least-squares fit. A layer that carries no signal wire in the run (Metal1, since signals use Metal2 to Metal5) takes the technology LEF's values. The table in use was fitted on route-7 and scaled by 1.048, the factor that centres the slack move of the worst hundred setup endpoints between the table and the extraction of route-9. Those endpoints sit in the lane channels, where the long nets extract 15 to 22% heavier than the table. On the routed wires of the release run route-14, built with it, the table predicts 83.7% of signal nets within 10%, and moves the worst hundred by -0.05 to +0.25 ns from the table to the extraction. Unscaled, it predicted 84.6% of route-9's nets and moved them by -0.35 to +0.12 ns.
+The flow estimates every net from one resistance and one capacitance per micron of each routing layer, in ``flow/tech/layer_rc.tsv``, with the capacitance scaled for each corner as the sign-off extraction scales it (1.12 at the slow corner, 1.0 at the typical, 0.88 at the fast) and the resistance the same at every corner. ``flow/tech/fit_layer_rc.py`` fits them to a routed run's OpenRCX extraction at the slow corner (``make layer-rc``). The capacitance is the per-layer set that puts the most signal nets within 10% of their extracted total, found by a search that starts from a bounded least-squares fit. A layer that carries no signal wire in the run (Metal1, since signals use Metal2 to Metal5) takes the technology LEF's values.
+
+The table in use was fitted on route-18 and scaled by 0.93, the factor that centres the slack move of the worst hundred setup endpoints between the table and route-18's extraction. On route-18's wires the fit alone put 84.3% of signal nets within 10% and moved the worst hundred by -0.056 to +0.387 ns; scaled by 0.95 they moved by -0.189 to +0.300 ns, and scaled by 0.93 by -0.242 to +0.266 ns, with 82.4% of nets within 10%. The previous table (route-7's fit scaled by 1.048 on route-9) had met the move on release 1.0 (-0.052 to +0.249 ns, route-14), but moved route-18's worst hundred by +0.036 to +0.465 ns. The clock gates of release 1.1 changed which endpoints are worst: 37 of route-18's worst hundred are the readout's data registers behind ``readout_tready``, whose port net from the east edge and the hold delay cell's output run with few wires beside them: the table gave them 246 and 122 fF against 148 and 81 fF extracted, and their paths 0.46 ns more delay than the extraction. Judged on route-20, built with it, the table moves that run's worst hundred by -0.414 to +0.223 ns and puts 82.6% of nets within 10%. Route-20's worst hundred are the bins and the lanes' read data, and eight of lane 1's ``read_sum`` paths are 0.36 to 0.41 ns slower at extraction, in the crowded channel. The worst hundred of route-17, route-18 and route-20 moved over spans of 0.65, 0.43 and 0.64 ns, so a scale that centres one run's move cannot hold the next within 0.3 ns (open item ``flow-rc-timing``).
 
 No table of one value per layer reaches the nine in ten nets that the flow results ask for. The extracted capacitance per micron of segments over 20 um on one layer spreads from 98 to 214 aF on Metal4 (10th to 90th percentile, route-7), with the neighbouring wires, and a search over the four layers' values found none above 84.8% on route-7.
 

@@ -315,6 +315,66 @@ route.
      - 0
      - 0.718
      - 55.7%
+   * - `moves-17 <moves-17.rst>`_
+     - 35ff007
+     - route-17's layout timed on global routes, the layer table and the extraction: where the clock and the worst paths move
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `cts-8 <cts-8.rst>`_
+     - e64aa6d
+     - clock tree and global routing on route-17's placement, trial d: default-rule clock nets, lane 1's flags moved, bins on the tree builder's trees
+     - +0.15
+     - 
+     - -0.07
+     - 
+     - 
+     - 
+     - 
+   * - `route-18 <route-18.rst>`_
+     - 1a16d59
+     - make signoff from a clean checkout with the new tree and the ECO stage (SIGNOFF PASS, 47.1 mW); own skew 0.434 ns, table timing missed
+     - +0.289
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 0.718
+     - 55.7%
+   * - `route-19 <route-19.rst>`_
+     - 36dcca4
+     - make signoff with the table refitted on route-18; the leaf skew step ran away, stopped in detailed routing
+     - -0.03
+     - 
+     - +0.06
+     - 
+     - 
+     - 
+     - 
+   * - cts-9
+     - c491a1e
+     - clock tree and global routing on route-19's placement with the leaf step's guard
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `route-20 <route-20.rst>`_
+     - c491a1e
+     - release 1.1 candidate, make signoff from a clean checkout with the refitted table (SIGNOFF PASS, 47.1 mW); own skew 0.498 ns, table timing missed, not released
+     - +0.337
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 0.711
+     - 55.5%
 
 The runs in short:
 
@@ -384,3 +444,20 @@ The runs in short:
   passes every check with the power goal (47.1 mW, 0.718 mm2), but the own check reads 0.721 ns of clock skew and
   the layer table moves the worst hundred setup endpoints by up to +0.429 ns, two targets that release 1.0 met, so it
   is not released.
+- moves-17 times route-17's layout three ways. The 70 clock nets with the tree builder's double spacing extract at
+  0.65 of what the table and the global-route estimate give them, which left the deep branches 0.1 to 0.2 ns early;
+  the worst paths' move lies in weak drivers on long, lightly coupled wires.
+- cts-8 tries the tree fixes on route-17's placement. Moving lane 2's control registers out of the south region cost
+  1.07 ns of setup, so only registers in another lane's channel move; the bins' own trees left 306 far sinks and went
+  back to the tree builder.
+- route-18 is ``make signoff`` from a clean checkout of 1a16d59: default-rule clock nets, lane 1's flags in channel
+  A, the bins on the tree builder's trees and the ECO stage. The own check reads 0.434 ns of skew and 2.457 ns of
+  insertion, the sign-off command passes with 47.1 mW, and the layer table still moves the worst hundred by up to
+  +0.465 ns, on port paths behind ``readout_tready``. The table was refitted on it.
+- route-19 builds the refitted table. Its leaf skew step delayed a leaf that also fed the latest sinks through a gate
+  and ran away to 3.432 ns on global routes; it was stopped.
+- cts-9 runs route-19's placement with the leaf step's guard: 2.099 to 2.592 ns on global routes.
+- route-20 is ``make signoff`` from a clean checkout of c491a1e, with the table refitted on route-18 and the leaf
+  step's guard. The sign-off command passes every check with the power goal (47.1 mW, 0.711 mm2), and the own clock
+  check reads 0.498 ns of skew and 2.491 ns of insertion. The table now moves the worst hundred by -0.414 to
+  +0.223 ns, on lane 1's read data, so release 1.1 is not released.
