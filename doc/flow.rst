@@ -58,8 +58,8 @@ Every stage is a make target. ``WORK`` names the work folder (``build/flow``), `
      - Result
    * - ``tech``
      - ``tech.mk``, ``layer_rc.tcl`` and ``layer_rc_CORNER.tcl`` in ``$(WORK)/tech``
-   * - ``synth``, ``floorplan``, ``place``, ``cts``, ``grt``, ``route``, ``final``, ``gds``
-     - the database of that stage, with every stage before it
+   * - ``synth``, ``floorplan``, ``place``, ``cts``, ``grt``, ``eco``, ``route``, ``final``, ``gds``
+     - the database of that stage, with every stage before it (``route`` is the ECO stage's database)
    * - ``place-report``
      - timing of the placed design against the placement margin
    * - ``ci-flow``
@@ -76,10 +76,12 @@ Every stage is a make target. ``WORK`` names the work folder (``build/flow``), `
      - every stage to the GDS, then the sign-off command and the own checks
    * - ``layer-rc``
      - a new layer table from a routed run (below)
+   * - ``margins``
+     - the setup moves of each stage and the hold move of global routing against sign-off, on a routed run (below)
 
 The project's own checks are targets of ``scripts/checks.mk`` (``own-checks``, ``own-bad`` and one target for each check), described in *Spectrum accumulator* (Building and testing).
 
-A stage reruns when the content of its inputs changes, not their dates. The Makefile hashes the input files of each stage into ``$(WORK)/stamps`` and rewrites a stamp only when its hash differs. Synthesis, floorplan and placement read ``flow/flow.mk``, ``block/block.mk`` and ``block/config.mk``. The clock tree and routing read the two ``back_end.mk`` files, so that a change there reruns the flow from the placed design only. A change of constraints alone reruns the flow from the netlist, not synthesis. A hook file counts only if it is listed, so ``block/block.mk`` must name every block file that a stage's hooks source.
+A stage reruns when the content of its inputs changes, not their dates. The Makefile hashes the input files of each stage into ``$(WORK)/stamps`` and rewrites a stamp only when its hash differs. Synthesis, floorplan and placement read ``flow/flow.mk``, ``block/block.mk`` and ``block/config.mk``. The clock tree, routing and the ECO stage read the two ``back_end.mk`` files, so that a change there reruns the flow from the placed design only. A change of constraints alone reruns the flow from the netlist, not synthesis. A hook file counts only if it is listed, so ``block/block.mk`` must name every block file that a stage's hooks source.
 
 Technology set-up
 -----------------
@@ -266,7 +268,7 @@ The margins stand together in ``flow/flow.mk``. Each stage must leave its margin
 Refitting the margins
 ~~~~~~~~~~~~~~~~~~~~~
 
-``make margins`` on a routed run with its sign-off extraction times the placed database with ideal clocks and placement parasitics, the clocked database with propagated clocks and placement parasitics, and the globally routed database on its routes, all with the functional constraints at the slow corner (``flow/parasitics_dump.tcl`` with ``STAGE``), and prints with ``flow/stage_moves.py`` how the slack of the worst hundred endpoints at sign-off moves from each stage, and the largest loss of any endpoint within 1 ns of failing at that stage. A stage's margin must cover the loss that later stages do not repair. Global routing is the last repair, so its margin must exceed the largest loss from global routing to sign-off. ``make own-flow-results`` then holds the result, since it fails when an endpoint that met the global-route margin fails at sign-off. The figures of the present margins are derived in *Spectrum accumulator specification* (Flow margins).
+``make margins`` on a routed run with its sign-off extraction times the placed database with ideal clocks and placement parasitics, the clocked database with propagated clocks and placement parasitics, and the globally routed database on its routes, all with the functional constraints at the slow corner (``flow/parasitics_dump.tcl`` with ``STAGE``), and prints with ``flow/stage_moves.py`` how the slack of the worst hundred endpoints at sign-off moves from each stage, and the largest loss of any endpoint within 1 ns of failing at that stage. It also times the globally routed and the final database at the fast corner (``CORNER=fast``) and prints how hold slack moves from global routing to sign-off for the endpoints under 0.3 ns there, which ``HOLD_SLACK_MARGIN`` must cover. A stage's margin must cover the loss that later stages do not repair. Global routing is the last repair, so its margin must exceed the largest loss from global routing to sign-off. ``make own-flow-results`` then holds the result, since it fails when an endpoint that met the global-route margin fails at sign-off. The figures of the present margins are derived in *Spectrum accumulator specification* (Flow margins).
 
 Layer table
 -----------

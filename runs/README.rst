@@ -325,6 +325,16 @@ route.
      - 
      - 
      - 
+   * - `eco-1 <eco-1.rst>`_
+     - fbf50c8
+     - the ECO stage by hand on route-17's routed database, three trials
+     - +0.440
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - `cts-8 <cts-8.rst>`_
      - e64aa6d
      - clock tree and global routing on route-17's placement, trial d: default-rule clock nets, lane 1's flags moved, bins on the tree builder's trees
@@ -447,6 +457,9 @@ The runs in short:
 - moves-17 times route-17's layout three ways. The 70 clock nets with the tree builder's double spacing extract at
   0.65 of what the table and the global-route estimate give them, which left the deep branches 0.1 to 0.2 ns early;
   the worst paths' move lies in weak drivers on long, lightly coupled wires.
+- eco-1 runs the ECO stage on route-17's routed database. Routing only the changed nets stopped on the router's own
+  routes, so the stage routes every net again; it cut the skew in its extraction from 0.778 to 0.605 ns, and its
+  overshoot and hold losses set the clock guard and the hold margin.
 - cts-8 tries the tree fixes on route-17's placement. Moving lane 2's control registers out of the south region cost
   1.07 ns of setup, so only registers in another lane's channel move; the bins' own trees left 306 far sinks and went
   back to the tree builder.

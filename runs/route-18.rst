@@ -47,7 +47,7 @@ ECO stage
    eco after: clk sinks from 2.079 to 2.559 ns (skew 0.480 ns) at the slow corner
    eco after: fast setup 1.141 ns, hold 0.062 ns
 
-With the tree balanced on a true estimate, the clock step had little to do (one buffer kept, two taken out at the guard). It repaired hold where extraction showed less than the global-route stage had left: the worst was a scan path into the row buffer at -0.062 ns. One of its hold cells went on ``readout_tready`` and costs the readout's data registers 1 ns of setup, which is now the worst setup path at sign-off (+0.289 ns, ``readout_tready`` to ``skid_data[57]``) and the largest move of the worst hundred from global routing to sign-off (-0.963 ns). Its trial on route-17's routed database (before the present margins) had cut the skew in the same extraction from 0.778 ns to 0.605 ns, but the full detailed route then moved the bins' far-sink subtrees 0.08 ns past the latest sink, which set the 0.1 ns guard, and hold by up to 0.05 ns, which set the 0.08 ns margin. A second extraction in that session read 1.27 times the first on unchanged wires, so the figures after the ECO come from a session of their own.
+With the tree balanced on a true estimate, the clock step had little to do (one buffer kept, two taken out at the guard). It repaired hold where extraction showed less than the global-route stage had left: the worst was a scan path into the row buffer at -0.062 ns. One of its hold cells went on ``readout_tready`` and costs the readout's data registers 1 ns of setup, which is now the worst setup path at sign-off (+0.289 ns, ``readout_tready`` to ``skid_data[57]``) and the largest move of the worst hundred from global routing to sign-off (-0.963 ns). Its trial on route-17's routed database (run eco-1, before the present margins) had cut the skew in the same extraction from 0.778 ns to 0.605 ns, but the full detailed route then put the bins' delayed far-sink subtrees 0.08 ns later than the stage had seen them, past the latest sink, which set the 0.1 ns guard, and hold by up to 0.05 ns, which set the 0.08 ns margin. A second extraction in that session read 1.27 times the first on unchanged wires, so the figures after the ECO come from a session of their own.
 
 Hold, from global routing to sign-off (``make margins``): of the 8,047 endpoints under 0.3 ns at global routing, the median lost 0.006 ns, the 99th percentile 0.050 ns, and the largest 0.100 ns (``u_lane2.u_square.u_ram/A_DIN[18]``, +0.291 to +0.191 ns). The worst hold at sign-off is +0.061 ns, on a scan path into the delay correction's stage 6.
 
