@@ -17,7 +17,7 @@ route-20: release 1.1 candidate with the refitted table
    global-route margin 0.20 ns: 6747 listed endpoints met it and 0 did not; 0 of those that met it fail at sign-off
    FAIL slack of u_lane1.read_sum[27]$_DFFE_PN0P_/D moves -0.414 ns with the table, more than 0.30 ns
 
-The sign-off command passes every check in both modes with the power goal: 47.053 mW, cell area 0.7112 mm2, setup +0.337 ns, hold +0.058 ns, static drop 0.061%, clock-pin slew 113 ps, port skew 0.185 ns, mutants 27 of 30 (20 of 20 in control), coverage 100% of lines and 99.0% of branches. The own checks pass the clock tree (2.491 ns and 0.498 ns, every corner and mode), scan shift, four-state, TopMetal2 and current density. No endpoint that met the global-route margin fails at sign-off (6,747 endpoints).
+The sign-off command passes every check in both modes with the power goal: 47.053 mW, cell area 0.7112 mm2, setup +0.337 ns, hold +0.058 ns, static drop 0.061%, clock-pin slew 113 ps, port skew 0.185 ns, mutants 27 of 30 (20 of 20 in control), coverage 100% of lines and 99.0% of branches. The own checks pass the clock tree (2.491 ns and 0.498 ns, every corner and mode), scan shift, four-state, TopMetal2 and current density. No endpoint that met the global-route margin fails at sign-off (6,747 endpoints). Every hand-off view read back, the Liberty models met flat timing within 6.3 ps at every port (largest at ``readout_tvalid``, setup at the slow corner), and ``make views-bad`` saw the comparison fail on the model with a shifted arc, as it must.
 
 The table misses again, now from the other side. Fitted and scaled on route-18, where the worst hundred were the readout's port paths on lightly coupled wires, it moves route-20's worst hundred by -0.414 to +0.223 ns. Route-20's worst hundred are the bins (35) and the lanes' read data (49): eight of lane 1's ``read_sum`` paths move by -0.36 to -0.41 ns (their data path is 0.43 ns slower at extraction, in the crowded channel), the rest by -0.25 to +0.22 ns. The span, 0.64 ns, is as wide as route-17's (0.65 ns), and no single scale can bring a span over 0.6 ns within 0.3 ns, so the row ``flow-rc-timing`` stays open. The share of nets within 10% is 82.6%, against 83.5% with the previous table (``flow-rc-fit``).
 
