@@ -259,6 +259,9 @@ Margins
    * - ``HOLD_SLACK_MARGIN``
      - 0.1 ns
      - hold repair at global routing
+   * - ``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``
+     - 0 and 0.08 ns
+     - setup and hold repair of the ECO stage on the extraction, in ``flow/back_end.mk``
    * - ``CAP_MARGIN``, ``SLEW_MARGIN``
      - 20%
      - design rule repair below the Liberty limits, because the layer table predicts a net's extracted capacitance only to about 15%
