@@ -78,6 +78,8 @@ Every stage is a make target. ``WORK`` names the work folder (``build/flow``), `
      - a new layer table from a routed run (below)
    * - ``margins``
      - the setup moves of each stage and the hold move of global routing against sign-off, on a routed run (below)
+   * - ``path-moves``
+     - the worst hundred setup paths split into clock arrivals and nets, with the table's and the extraction's delay of each net, on a routed run (Long nets)
 
 The project's own checks are targets of ``scripts/checks.mk`` (``own-checks``, ``own-bad`` and one target for each check), described in *Spectrum accumulator* (Building and testing).
 
@@ -156,7 +158,7 @@ Scan replacement comes before the power grid because ``scan_replace`` crashes on
 Placement
 ~~~~~~~~~
 
-Global placement is timing and routability driven, at the block's ``PLACE_DENSITY`` (0.62). ``block/hooks/pins.tcl`` runs again ahead of the ORFS pin placer, so that the ports keep their floorplan positions. After global placement ``block/hooks/scan_chains.tcl`` stitches the chains, with a ``SCAN_PORT_BUFFER`` on each scan port. Repair follows with the slew and capacitance margins, then detailed placement.
+Global placement is timing and routability driven, at the block's ``PLACE_DENSITY`` (0.62). ``block/hooks/pins.tcl`` runs again ahead of the ORFS pin placer, so that the ports keep their floorplan positions. After global placement ``block/hooks/scan_chains.tcl`` stitches the chains, with a ``SCAN_PORT_BUFFER`` on each scan port. ``flow/hooks/port_buffers.tcl`` then moves every buffer that ORFS put on a port back onto the port's pin. Global placement had left them beside the logic behind the ports, up to 1.38 mm from the pin (``readout_tvalid`` in route-20), so that the port's own wire was long and driven by a buffer of drive 1 or 2, or by the chip. At the pin the port's timing no longer depends on the layout, and the long wire inside is the repair's. Repair follows with the slew and capacitance margins, then detailed placement.
 
 ``flow/hooks/check_place.tcl`` closes the stage and stops it on any of these:
 
@@ -189,7 +191,7 @@ The stock timing repair of this stage is skipped (``SKIP_CTS_REPAIR_TIMING``). `
 #. Each clock pin of ``CORE_CLOCK`` with more than 0.18 ns of slew at the slow corner gets an ``sg13g2_buf_8`` beside it.
 #. Padding buffers of the tree builder are taken off while sinks arrive after ``CLOCK_INSERTION_TARGET``: each round removes the nearest one above every such sink, for up to twelve rounds.
 #. A subtree that arrives early as a whole is delayed once ahead of its top. In each of up to eight rounds, an ``sg13g2_buf_2`` goes ahead of the highest gate or tree buffer whose registers start earlier than ``CLOCK_SKEW_WINDOW`` below the latest sink and end at least 0.15 ns before it. Lane 3, which the trunk reaches first, took seven of them ahead of its gate, where padding its leaves had taken seven at each of 54 leaves.
-#. Each leaf whose sinks still arrive earlier than the window gets an ``sg13g2_buf_2`` ahead of it, for up to eight rounds, unless a sink below the same leaf, directly or through a clock gate, arrives within 0.15 ns of the latest. In route-19 such a leaf was delayed, and the latest sink rose by 0.1 ns in each of eight rounds (2.59 to 3.43 ns on global routes).
+#. Each leaf whose sinks still arrive earlier than the window gets an ``sg13g2_buf_2`` ahead of it, for up to eight rounds, unless a sink below the same leaf, directly or through a clock gate, arrives within 0.15 ns of the latest. In route-19 such a leaf was delayed, and the latest sink rose by 0.1 ns in each of eight rounds (2.59 to 3.43 ns on global routes). The early sinks of such a leaf get the ``sg13g2_buf_2`` at their own clock pins instead. This also covers a register that the tree builder hung on an inner buffer of a lane's tree, 0.22 ns ahead of the rest of the lane in trial x2 (runs/moves-20.rst).
 #. The constraints are read again with the tree marked as built, since port delays count from the mean arrival at the registers. ``FLOW_SDC`` names the file, because ORFS clears ``SDC_FILE`` in this stage.
 #. The tree figures go to ``cts_latency.rpt``, ``cts_skew.rpt`` and ``cts_tree.rpt``, the slack summary against ``CTS_SETUP_MARGIN`` to ``cts_summary.txt``, and ``check_place.tcl`` runs again.
 
@@ -219,6 +221,46 @@ Global routing
      - ``sg13g2_buf_4``
 
 Each kind missed at sign-off after the stock repair, by what extraction adds to the global-route estimate. The SRAM data pins lost up to 0.15 ns of hold slack from global routing to sign-off in route-6, more than the hold margin. The SRAM paths have about 7 ns of setup slack, so a delay cell costs nothing. The hook prints each pin that it treats and the count, 326 pins in route-7.
+
+Long nets
+~~~~~~~~~
+
+Before the pass on design rules, ``flow/hooks/long_nets.tcl`` bounds how far the layer table's error on one net can move a path. The table gives each layer one capacitance per micron, while a long wire's real value depends on its neighbours. On route-20's routed wires the extraction differed from the table by -33% to +31% (5th to 95th percentile) on the 598 nets of 300 to 500 um, and by -35% to +37% on those of 500 to 800 um. A net's delay moves with that error through its driver's resistance and half of the wire's own resistance:
+
+.. math::
+
+   \Delta t = e \, C_w \left(R_d + \tfrac{1}{2} r L\right)
+
+with ``e`` the error (``LONG_NET_ERROR``, 0.35), ``C_w`` the net's wire capacitance on global routes, ``R_d`` the driver's ``drive_resistance`` in the slow Liberty, ``r`` the table's signal-wire resistance per micron and ``L = C_w / c`` the length that the table's capacitance per micron gives. On route-20 the worst hundred setup paths at sign-off held up to 14 nets over 200 um (median 2), and those nets moved a path by -0.39 to +0.26 ns from the table to the extraction, while all its shorter nets together moved it by -0.28 to +0.02 ns (runs/moves-20.rst). The drivers of those long nets were small: 70 of the hundred paths had a cell of drive 1 on a net over 300 um, most of them buffers of drive 1 that the placement repair had put there for slew. We allow each net ``LONG_NET_DELAY`` (0.02 ns), so that five long nets that err the same way, as in a crowded channel, move a path by 0.1 ns.
+
+The rule applies to every signal net whose driver has less than ``LONG_NET_SLACK`` (2.0 ns) of setup slack on global routes. On route-20 every endpoint with more slack than that at global routing had at least 2.09 ns at sign-off, above the hundredth worst (1.68 ns). A driver that fails the rule is replaced by the weakest cell of its function (the kit names them ``FUNCTION_DRIVE``) that meets it. Where no size of its function is strong enough, the weakest of ``LONG_NET_BUFFERS`` that meets it goes after the driver. With the drive resistances of the slow Liberty this gives the following largest wire capacitance for each driver:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver
+     - ``drive_resistance``
+     - Largest wire capacitance
+   * - ``sg13g2_buf_1``, ``sg13g2_inv_1``, ``sg13g2_sdfrbpq_1``
+     - 6.3 kohm
+     - 9 fF (about 55 um)
+   * - ``sg13g2_buf_2``
+     - 3.1 kohm
+     - 18 fF (about 110 um)
+   * - ``sg13g2_buf_4``
+     - 1.6 kohm
+     - 35 fF (about 210 um)
+   * - ``sg13g2_buf_8``
+     - 0.78 kohm
+     - 66 fF (about 390 um)
+   * - ``sg13g2_buf_16``
+     - 0.39 kohm
+     - 107 fF (about 640 um)
+   * - ``sg13g2_nor2_1``, ``sg13g2_xnor2_1``
+     - 12.6 kohm
+     - 4.5 fF (about 27 um)
+
+The hook prints every net that it treats and the count. Repair then checks design rules again, since a stronger driver loads the cell ahead of it more.
 
 Detailed routing and finishing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

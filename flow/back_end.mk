@@ -33,6 +33,15 @@ export CLOCK_ROUTING_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export PRE_GLOBAL_ROUTE_TCL = flow/hooks/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/hooks/macro_pins.tcl
 
+# Drivers on nets with less setup slack than LONG_NET_SLACK are sized so that the
+# layer table's error on their wire moves a path by at most LONG_NET_DELAY. The
+# values are derived in the flow notes (Long nets).
+export LONG_NET_LAYER_RC = flow/tech/layer_rc.tsv
+export LONG_NET_ERROR = 0.35
+export LONG_NET_DELAY = 0.02
+export LONG_NET_SLACK = 2.0
+export LONG_NET_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+
 # FINISHING
 export SKIP_REPORT_METRICS = 1
 

@@ -16,7 +16,7 @@ OWN_SRAM_MODELS = $(foreach macro,$(MACROS) RM_IHPSG13_1P_core_behavioral_bm_bis
 
 .PHONY: own-checks own-bad own-scan-shift own-scan-shift-bad own-four-state own-four-state-bad \
   own-clock-tree own-clock-tree-bad own-no-topmetal2 own-no-topmetal2-bad own-current-density own-current-density-bad \
-  own-flow-results own-flow-results-bad layer-rc margins
+  own-flow-results own-flow-results-bad layer-rc margins path-moves
 
 own-checks: own-scan-shift own-four-state own-clock-tree own-no-topmetal2 own-current-density own-flow-results
 own-bad: own-scan-shift-bad own-four-state-bad own-clock-tree-bad own-no-topmetal2-bad own-current-density-bad \
@@ -185,6 +185,20 @@ margins: $(OWN_DUMP)/global_route/endpoints.tsv $(OWN_DUMP)/extracted/endpoints.
 	  --stage clock_tree=$(OWN_DUMP)/clocked --stage global_route=$(OWN_DUMP)/global_route \
 	  --hold-signoff $(OWN_DUMP)/extracted_fast --hold-stage global_route=$(OWN_DUMP)/global_route_fast \
 	  --hold-margin $$(sed -n "s/^export HOLD_SLACK_MARGIN = //p" flow/flow.mk)
+
+# PATH MOVES
+# The worst hundred setup paths at sign-off timed pin by pin with the extraction and
+# again through the same pins with the layer table's values on the routed wires. The
+# slack move of each is split into its clock arrivals and the nets of its data path.
+path-moves: $(OWN_DUMP)/extracted/endpoints.tsv $(OWN_DUMP)/table/endpoints.tsv
+	mkdir -p $(OWN_DUMP)/stages_extracted $(OWN_DUMP)/stages_table
+	ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SDC=$(FUNC_SDC) TECH_DIR=$(OWN_TECH) \
+	  OUT=$(OWN_DUMP)/stages_extracted $(OWN_OPENROAD) flow/path_stages.tcl
+	ODB=$(FINAL_ODB) SPEF=$(OWN_DUMP)/table/table.spef PATHS=$(OWN_DUMP)/stages_extracted/stages.tsv SDC=$(FUNC_SDC) \
+	  TECH_DIR=$(OWN_TECH) OUT=$(OWN_DUMP)/stages_table $(OWN_OPENROAD) flow/path_stages.tcl
+	python3 flow/path_moves.py --table $(OWN_DUMP)/stages_table/stages.tsv \
+	  --extracted $(OWN_DUMP)/stages_extracted/stages.tsv --table-clocks $(OWN_DUMP)/table/clock_sinks.tsv \
+	  --extracted-clocks $(OWN_DUMP)/extracted/clock_sinks.tsv --def $(FINAL_DEF) --out $(OWN_DUMP)/net_moves.tsv
 
 # LAYER TABLE
 # Refits flow/tech/layer_rc.tsv to a routed run's sign-off extraction. Run by hand

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/scan_plan.tcl
+source flow/hooks/netlist.tcl
 
 # SCAN CHAINS
 # Stitched once the cells have their global positions, so that each chain runs
@@ -12,12 +13,7 @@ proc port_buffer {block master port_name} {
   if {$bterm eq "NULL"} { error "port $port_name does not exist" }
   set name [string map {[ _ ] ""} ${port_name}_buffer]
   set buffer [odb::dbInst_create $block $master $name]
-  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-  set core [$block getCoreArea]
-  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
-  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  netlist::place_at_pin $buffer $bterm
   return $buffer
 }
 

@@ -17,6 +17,8 @@ set slew_target [expr {0.5952 * 0.7}]
 set hold_target 0.25
 set load_target 38e-15
 
+source flow/hooks/long_nets.tcl
+
 # DESIGN RULES AGAIN
 # The stock order repairs design rules ahead of timing, and timing repair can
 # leave a net over its load limit. A last pass catches those. It must come before

@@ -1,4 +1,16 @@
 namespace eval ::netlist {
+  # Moves a cell onto a port's pin, inside the core.
+  proc place_at_pin {inst bterm} {
+    set block [ord::get_db_block]
+    set master [$inst getMaster]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+
   # Input pins on a net.
   proc sink_count {net} {
     set count 0
