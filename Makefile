@@ -37,7 +37,7 @@ OPENROAD = nice -n 10 openroad -threads $(NUM_CORES) -no_init -no_splash -exit
 
 # STAGE INPUTS
 FLOORPLAN_HOOKS = $(addprefix flow/hooks/,tracks.tcl fastroute.tcl scan.tcl rows.tcl) $(BLOCK_FLOORPLAN_HOOKS)
-PLACE_HOOKS = $(addprefix flow/hooks/,check_place.tcl port_buffers.tcl netlist.tcl) $(BLOCK_PLACE_HOOKS)
+PLACE_HOOKS = $(addprefix flow/hooks/,check_place.tcl netlist.tcl) $(BLOCK_PLACE_HOOKS)
 CTS_HOOKS = $(addprefix flow/hooks/,clock_repair.tcl gated_trees.tcl netlist.tcl fastroute.tcl check_place.tcl) $(BLOCK_CTS_HOOKS)
 ROUTE_HOOKS = $(addprefix flow/hooks/,fastroute.tcl global_route.tcl macro_pins.tcl long_nets.tcl netlist.tcl) $(BLOCK_ROUTE_HOOKS)
 FRONT_CONFIG = flow/flow.mk $(BLOCK)/block.mk $(BLOCK)/config.mk

@@ -168,6 +168,21 @@ Each row is a fault that a layout run showed in the plan, with the change that f
      - minor
      - One procedure in the flow's netlist hook serves all three, and the SRAM hook is named for macro pins. With that change alone every database to global routing was bit-identical to route-7's.
      - run grt-5 (global routing on the split flow) against route-7
+   * - L6
+     - With the layer table's values on route-20's routed wires, the worst hundred setup paths moved by -0.414 to +0.223 ns to the extraction, against 0.3 ns. Five long nets of one path, driven by a flop and three buffers of drive 1 and a ``nand2_2`` (107 to 668 um), carried -0.27 ns of its -0.41 ns, and two buffers of drive 1 on 334 and 395 um carried +0.19 ns of another's +0.22 ns. The table misses a long wire's capacitance by up to 35%, and 70 of the hundred paths had a drive-1 cell on a net over 300 um.
+     - serious
+     - A driver on a path with less than 2.0 ns of setup slack at global routing is sized, or buffered, so that a 35% error in its wire capacitance moves the path by at most 0.02 ns (flow notes, Long nets).
+     - run route-21, table move of the worst hundred (``own-flow-results``) and ``make path-moves``
+   * - L7
+     - Global placement left the port buffers up to 1.38 mm from their pins (``readout_tvalid``, 153 fF on an ``sg13g2_buf_2``). The ``readout_tready`` buffer stood 1.31 mm away on a port net of 143 fF, where route-18's hold repair put a 1 ns delay cell, which became that run's worst setup path (+0.289 ns) and its largest loss from global routing to sign-off (-0.963 ns).
+     - minor
+     - Open. Moving every port buffer onto its pin before repair was tried in run route-21, together with the clock step of L8. Route-21 missed hold at the fast corner by 0.048 ns on four scan paths after its ECO stage had delayed 22 clock subtrees, and its clock spread at extraction was 0.66 ns. Which change caused that was not separated, so neither is in release 1.1. In release 1.1's runs no hold cell sits on a port net.
+     - runs/moves-20.rst (route-21); the release run's record for the port nets
+   * - L8
+     - The tree builder hung one lane 2 register on an inner buffer of the lane's tree, 0.22 ns ahead of the rest of the lane. The leaf step skips a leaf with a late sink below it, so the spread stayed at 0.667 ns on global routes (trial x2).
+     - minor
+     - Open. A delay buffer at such an early sink's own clock pin brought the spread to 0.444 ns on global routes (trial x2), but was taken out with L7 after route-21. The own clock-tree check still finds the register as the earliest sink of trial x1 (1.988 ns, skew 0.487 ns, within the limit).
+     - runs/moves-20.rst (trials x1 and x2, route-21)
 
 Workload power
 --------------
@@ -211,6 +226,6 @@ The clock gates added for workload power change the architecture, so the change 
    * - P6
      - The bins' own trees hang eight leaves on wires of up to 300 um from one root, which the global-route estimate makes about 0.3 ns slower than extraction. The skew step balanced them within 0.4 ns on global routes, and they arrived first at sign-off: skew 0.721 ns against 0.6 ns (route-17).
      - serious
-     - None yet. The bins' trees are to be balanced on an estimate nearer the extraction, or built by the tree builder again; listed in the open items (``clock-skew``).
-     - own clock-tree check on the next routed run
+     - The bins keep the tree builder's trees, and no clock net gets the tree builder's double spacing, which the estimates did not know (runs/moves-17.rst). The ECO stage delays subtrees that are still early on the extraction.
+     - own clock-tree check on runs route-18 (0.434 ns) and route-20 (0.498 ns)
 

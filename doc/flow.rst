@@ -158,7 +158,7 @@ Scan replacement comes before the power grid because ``scan_replace`` crashes on
 Placement
 ~~~~~~~~~
 
-Global placement is timing and routability driven, at the block's ``PLACE_DENSITY`` (0.62). ``block/hooks/pins.tcl`` runs again ahead of the ORFS pin placer, so that the ports keep their floorplan positions. After global placement ``block/hooks/scan_chains.tcl`` stitches the chains, with a ``SCAN_PORT_BUFFER`` on each scan port. ``flow/hooks/port_buffers.tcl`` then moves every buffer that ORFS put on a port back onto the port's pin. Global placement had left them beside the logic behind the ports, up to 1.38 mm from the pin (``readout_tvalid`` in route-20), so that the port's own wire was long and driven by a buffer of drive 1 or 2, or by the chip. At the pin the port's timing no longer depends on the layout, and the long wire inside is the repair's. Repair follows with the slew and capacitance margins, then detailed placement.
+Global placement is timing and routability driven, at the block's ``PLACE_DENSITY`` (0.62). ``block/hooks/pins.tcl`` runs again ahead of the ORFS pin placer, so that the ports keep their floorplan positions. After global placement ``block/hooks/scan_chains.tcl`` stitches the chains, with a ``SCAN_PORT_BUFFER`` on each scan port. Repair follows with the slew and capacitance margins, then detailed placement.
 
 ``flow/hooks/check_place.tcl`` closes the stage and stops it on any of these:
 
@@ -191,7 +191,7 @@ The stock timing repair of this stage is skipped (``SKIP_CTS_REPAIR_TIMING``). `
 #. Each clock pin of ``CORE_CLOCK`` with more than 0.18 ns of slew at the slow corner gets an ``sg13g2_buf_8`` beside it.
 #. Padding buffers of the tree builder are taken off while sinks arrive after ``CLOCK_INSERTION_TARGET``: each round removes the nearest one above every such sink, for up to twelve rounds.
 #. A subtree that arrives early as a whole is delayed once ahead of its top. In each of up to eight rounds, an ``sg13g2_buf_2`` goes ahead of the highest gate or tree buffer whose registers start earlier than ``CLOCK_SKEW_WINDOW`` below the latest sink and end at least 0.15 ns before it. Lane 3, which the trunk reaches first, took seven of them ahead of its gate, where padding its leaves had taken seven at each of 54 leaves.
-#. Each leaf whose sinks still arrive earlier than the window gets an ``sg13g2_buf_2`` ahead of it, for up to eight rounds, unless a sink below the same leaf, directly or through a clock gate, arrives within 0.15 ns of the latest. In route-19 such a leaf was delayed, and the latest sink rose by 0.1 ns in each of eight rounds (2.59 to 3.43 ns on global routes). The early sinks of such a leaf get the ``sg13g2_buf_2`` at their own clock pins instead. This also covers a register that the tree builder hung on an inner buffer of a lane's tree, 0.22 ns ahead of the rest of the lane in trial x2 (runs/moves-20.rst).
+#. Each leaf whose sinks still arrive earlier than the window gets an ``sg13g2_buf_2`` ahead of it, for up to eight rounds, unless a sink below the same leaf, directly or through a clock gate, arrives within 0.15 ns of the latest. In route-19 such a leaf was delayed, and the latest sink rose by 0.1 ns in each of eight rounds (2.59 to 3.43 ns on global routes).
 #. The constraints are read again with the tree marked as built, since port delays count from the mean arrival at the registers. ``FLOW_SDC`` names the file, because ORFS clears ``SDC_FILE`` in this stage.
 #. The tree figures go to ``cts_latency.rpt``, ``cts_skew.rpt`` and ``cts_tree.rpt``, the slack summary against ``CTS_SETUP_MARGIN`` to ``cts_summary.txt``, and ``check_place.tcl`` runs again.
 

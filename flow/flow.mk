@@ -53,7 +53,6 @@ export TAPCELL_TCL = flow/hooks/rows.tcl
 # PLACEMENT
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_RESIZE_TCL = flow/hooks/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = flow/hooks/check_place.tcl
 
 # SETUP MARGINS

@@ -34,10 +34,8 @@ Changes
 -------
 
 - ``flow/hooks/long_nets.tcl`` (global routing, ahead of the last design-rule pass) gives every net on a path with less than 2.0 ns of setup slack a driver strong enough that a 35% error in its wire capacitance moves the path by at most 0.02 ns, by a larger size of the same function or a buffer after it. The derivation is in the flow notes (Long nets).
-- ``flow/hooks/port_buffers.tcl`` (placement, ahead of repair) moves every port buffer onto its pin.
-- The tree stage's leaf step puts its buffer at an early sink's own clock pin when the sink's leaf has a late sink below it. The first trial with the port buffers (x2 below) had a lane 2 register hung on an inner buffer of the lane's tree at 1.974 ns, 0.22 ns ahead of the rest of the lane, and the tree's spread on global routes at 0.667 ns.
-
-The table is kept as it is (fitted on route-18, scaled by 0.93 there).
+- A placement hook moved every port buffer onto its pin, ahead of repair (trial x2 and run route-21 only, see below).
+- The tree stage's leaf step put its buffer at an early sink's own clock pin when the sink's leaf had a late sink below it (trial x2 and route-21 only). The first trial with the port buffers had a lane 2 register hung on an inner buffer of the lane's tree at 1.974 ns, 0.22 ns ahead of the rest of the lane, and the tree's spread on global routes at 0.667 ns.
 
 Trials at global routing
 ------------------------
@@ -94,3 +92,49 @@ Both trials start from route-20's databases, at global routing on its own routes
      - 0
 
 In x2 the long-net step cost 20,100 um2 of cell area (0.020 mm2 of the 0.040 mm2 left under the goal) and about 2% of power at the default activity. The tree stage with the pin step put one buffer at the early lane 2 register's clock pin and one ahead of its leaf, and ended at 2.172 to 2.560 ns on global routes. The port buffers all landed within 36 um of their pins, and the floorplan check passed on x2's placement. Both trials run at 6 (x1) and 8 (x2) threads; x2 repeats what a clean build of the same commit does at 8 threads up to global routing.
+
+Routed results
+--------------
+
+Trial x1 went on from its global routes through the ECO stage to the GDS on 6 threads, and the sign-off command and the own checks ran on it. Run route-21 is ``make signoff NUM_CORES=8`` from a clean clone of f4a4f5b (x2's changes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-20
+     - x1
+     - route-21
+   * - sign-off command
+     - PASS
+     - every check passed but ``record`` (a trial, not a commit)
+     - FAIL: hold at the fast corner -0.048 ns, four scan paths (``u_bin_statistics.g_bin[15].count[10]`` to ``u_delay_correction.entry_delay[98]``/SCD)
+   * - ECO stage, clock spread before and after, own extraction
+     - 0.522 and 0.540 ns
+     - 0.526 and 0.524 ns
+     - 0.621 and 0.658 ns, 22 clock buffers
+   * - own clock-tree check, insertion and skew
+     - 2.491 and 0.498 ns
+     - 2.475 and 0.487 ns
+     - not run (stopped)
+   * - table move of the worst hundred
+     - -0.414 to +0.223 ns
+     - -0.285 to +0.050 ns
+     - not run (stopped)
+   * - table, nets within 10%
+     - 82.6%
+     - 82.6%
+     - 
+   * - endpoints that met the global-route margin and fail at sign-off
+     - 0 of 6,747
+     - 0 of 4,700
+     - 
+
+In x1 the largest move is now ``u_lane0.read_sum[31]`` (-0.294 ns at ``make path-moves``), whose ``place14254`` (``sg13g2_buf_2``) drives 1,341 um of Metal4 (246 fF in the table, 331 fF extracted). The long-net step had left it alone, because the path sat at the edge of the window: 1.99 ns of slack at the end of global routing, behind a hold delay cell of 0.63 ns that the global-route hold repair had put ahead of the buffer, and 2.25 ns at sign-off. No path of x1's worst hundred has a cell of drive 1 on a net over 300 um (70 in route-20).
+
+On route-21 the clock spread grew from 0.444 ns on global routes to 0.621 ns on the ECO stage's extraction (the delay correction's and the metadata word's trees moved 0.28 and 0.18 ns later than the global-route estimate, against -0.12 to +0.17 ns elsewhere), and the ECO stage's 22 subtree buffers, three of them above one delay buffer of the root, left 0.658 ns. Its hold repair at the fast corner (253 cells, margin 0.08 ns) then lost up to 0.13 ns to the full detailed route on the scan paths between the bins and the delay correction. Which of the two placement and tree changes set this off was not separated. Both were taken out again, and release 1.1's candidates have route-20's placement and tree steps with the long-net step.
+
+Layer table
+-----------
+
+Timed on x1's routed wires, the table of the route-18 fit without its scale (capacitance over 0.93) moves the worst hundred by -0.184 to +0.074 ns and predicts 84.4% of nets within 10%, against -0.285 to +0.050 ns and 82.6% with the scaled table. The 0.93 had centred route-18's move, which long port nets with small drivers set. With those bounded, the scale only shifts the many short nets, which the extraction finds slower than the table (median -0.12 ns a path on route-20). The unscaled table is the route-18 fit as ``make layer-rc LAYER_RC_RUN=route-18`` writes it, fitted on route-18 and judged on x1.
