@@ -407,7 +407,9 @@ Layer table
 
 The flow estimates every net from one resistance and one capacitance per micron of each routing layer, in ``flow/tech/layer_rc.tsv``, with the capacitance scaled for each corner as the sign-off extraction scales it (1.12 at the slow corner, 1.0 at the typical, 0.88 at the fast) and the resistance the same at every corner. ``flow/tech/fit_layer_rc.py`` fits them to a routed run's OpenRCX extraction at the slow corner (``make layer-rc``). The capacitance is the per-layer set that puts the most signal nets within 10% of their extracted total, found by a search that starts from a bounded least-squares fit. A layer that carries no signal wire in the run (Metal1, since signals use Metal2 to Metal5) takes the technology LEF's values.
 
-The table in use was fitted on route-18 and scaled by 0.93, the factor that centres the slack move of the worst hundred setup endpoints between the table and route-18's extraction. On route-18's wires the fit alone put 84.3% of signal nets within 10% and moved the worst hundred by -0.056 to +0.387 ns; scaled by 0.95 they moved by -0.189 to +0.300 ns, and scaled by 0.93 by -0.242 to +0.266 ns, with 82.4% of nets within 10%. The previous table (route-7's fit scaled by 1.048 on route-9) had met the move on release 1.0 (-0.052 to +0.249 ns, route-14), but moved route-18's worst hundred by +0.036 to +0.465 ns. The clock gates of release 1.1 changed which endpoints are worst: 37 of route-18's worst hundred are the readout's data registers behind ``readout_tready``, whose port net from the east edge and the hold delay cell's output run with few wires beside them: the table gave them 246 and 122 fF against 148 and 81 fF extracted, and their paths 0.46 ns more delay than the extraction. Judged on route-20, built with it, the table moves that run's worst hundred by -0.414 to +0.223 ns and puts 82.6% of nets within 10%. Route-20's worst hundred are the bins and the lanes' read data, and eight of lane 1's ``read_sum`` paths are 0.36 to 0.41 ns slower at extraction, in the crowded channel. The worst hundred of route-17, route-18 and route-20 moved over spans of 0.65, 0.43 and 0.64 ns, so a scale that centres one run's move cannot hold the next within 0.3 ns (open item ``flow-rc-timing``).
+The table in use is route-18's fit as it stands, without a timing scale. Up to route-20 it was scaled by 0.93, the factor that centred route-18's slack move of the worst hundred setup endpoints (-0.242 to +0.266 ns on route-18's wires, against -0.056 to +0.387 ns unscaled). That move was set by long, lightly coupled port nets with small drivers behind ``readout_tready``, which the table overestimated. Judged on route-20, the scaled table moved that run's worst hundred by -0.414 to +0.223 ns, with 82.6% of nets within 10%. The worst hundred of route-17, route-18 and route-20 moved over spans of 0.65, 0.43 and 0.64 ns, and on route-20 five long nets with drivers of drive 1 and 2 carried -0.27 ns of the worst path's -0.41 ns (runs/moves-20.rst). No scale holds such spans within 0.3 ns.
+
+The flow now sizes the drivers of long nets on paths near critical so that a 35% error in a net's capacitance moves a path by at most 0.02 ns (*Implementation flow*, Long nets). On trial x1, route-20's layout with that step added, the scaled table moved the worst hundred by -0.285 to +0.050 ns and the unscaled fit by -0.184 to +0.074 ns, with 82.6% and 84.4% of nets within 10%. With the long nets bounded, the scale only shifted the many short nets, which the extraction finds slower than the table, so the scale was dropped. The table is fitted on route-18 and was judged on x1 before any run was built with it.
 
 No table of one value per layer reaches the nine in ten nets that the flow results ask for. The extracted capacitance per micron of segments over 20 um on one layer spreads from 98 to 214 aF on Metal4 (10th to 90th percentile, route-7), with the neighbouring wires, and a search over the four layers' values found none above 84.8% on route-7.
 
