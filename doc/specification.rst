@@ -407,9 +407,9 @@ Layer table
 
 The flow estimates every net from one resistance and one capacitance per micron of each routing layer, in ``flow/tech/layer_rc.tsv``, with the capacitance scaled for each corner as the sign-off extraction scales it (1.12 at the slow corner, 1.0 at the typical, 0.88 at the fast) and the resistance the same at every corner. ``flow/tech/fit_layer_rc.py`` fits them to a routed run's OpenRCX extraction at the slow corner (``make layer-rc``). The capacitance is the per-layer set that puts the most signal nets within 10% of their extracted total, found by a search that starts from a bounded least-squares fit. A layer that carries no signal wire in the run (Metal1, since signals use Metal2 to Metal5) takes the technology LEF's values.
 
-The table in use is route-18's fit as it stands, without a timing scale. Up to route-20 it was scaled by 0.93, the factor that centred route-18's slack move of the worst hundred setup endpoints (-0.242 to +0.266 ns on route-18's wires, against -0.056 to +0.387 ns unscaled). That move was set by long, lightly coupled port nets with small drivers behind ``readout_tready``, which the table overestimated. Judged on route-20, the scaled table moved that run's worst hundred by -0.414 to +0.223 ns, with 82.6% of nets within 10%. The worst hundred of route-17, route-18 and route-20 moved over spans of 0.65, 0.43 and 0.64 ns, and on route-20 five long nets with drivers of drive 1 and 2 carried -0.27 ns of the worst path's -0.41 ns (runs/moves-20.rst). No scale holds such spans within 0.3 ns.
+The table in use was fitted on route-18 and scaled by 0.93, the factor that centred route-18's slack move of the worst hundred setup endpoints (-0.242 to +0.266 ns on route-18's wires, against -0.056 to +0.387 ns unscaled). That move was set by long, lightly coupled port nets with small drivers behind ``readout_tready``, which the table overestimated. Judged on route-20, built with it, the table moved that run's worst hundred by -0.414 to +0.223 ns, with 82.6% of nets within 10%. The worst hundred of route-17, route-18 and route-20 moved over spans of 0.65, 0.43 and 0.64 ns, and on route-20 five long nets with drivers of drive 1 and 2 carried -0.27 ns of the worst path's -0.41 ns (runs/moves-20.rst). No scale holds such spans within 0.3 ns.
 
-The flow now sizes the drivers of long nets on paths near critical so that a 35% error in a net's capacitance moves a path by at most 0.02 ns (*Implementation flow*, Long nets). On trial x1, route-20's layout with that step added, the scaled table moved the worst hundred by -0.285 to +0.050 ns and the unscaled fit by -0.184 to +0.074 ns, with 82.6% and 84.4% of nets within 10%. With the long nets bounded, the scale only shifted the many short nets, which the extraction finds slower than the table, so the scale was dropped. The table is fitted on route-18 and was judged on x1 before any run was built with it.
+The flow now sizes the drivers of long nets on paths near critical, so that a 35% error in a net's capacitance moves a path by at most 0.02 ns (*Implementation flow*, Long nets). Release 1.1's run route-22, route-20's layout with that step, moves the worst hundred by -0.285 to +0.050 ns with the same table, a span of 0.34 ns, and no path of the hundred has a cell of drive 1 on a net over 300 um. The unscaled fit did better on route-22's wires (-0.184 to +0.074 ns, 84.4% of nets within 10%, measured on trial x1, which route-22 repeats), but a run built with it, route-23, moved its own worst hundred by -0.335 to +0.391 ns, so the scaled table stays.
 
 No table of one value per layer reaches the nine in ten nets that the flow results ask for. The extracted capacitance per micron of segments over 20 um on one layer spreads from 98 to 214 aF on Metal4 (10th to 90th percentile, route-7), with the neighbouring wires, and a search over the four layers' values found none above 84.8% on route-7.
 

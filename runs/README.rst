@@ -385,6 +385,46 @@ route.
      - 0
      - 0.711
      - 55.5%
+   * - `x1 <moves-20.rst>`_
+     - f4a4f5b
+     - route-20's clock tree with the long-net step, to the GDS on 6 threads; every sign-off check passed but the record, table timing met
+     - +0.300
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 0.728
+     - 55.9%
+   * - `x2 <moves-20.rst>`_
+     - f4a4f5b
+     - route-20's global placement with port buffers on their pins, the clock-pin skew step and the long-net step, to global routing
+     - +0.39
+     - 0
+     - 
+     - 0
+     - 
+     - 
+     - 56%
+   * - `route-21 <moves-20.rst>`_
+     - f4a4f5b
+     - make signoff from a clean checkout with x2's changes; fast hold missed on four scan paths, stopped during DRC
+     - 
+     - 
+     - -0.048
+     - 0
+     - 
+     - 
+     - 
+   * - `route-23 <moves-20.rst>`_
+     - 273a4a3
+     - make signoff from a clean checkout with the unscaled table; every check that ran passed, table timing missed (-0.335 to +0.391 ns), stopped during DRC
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 
 
 The runs in short:
 
@@ -474,3 +514,14 @@ The runs in short:
   step's guard. The sign-off command passes every check with the power goal (47.1 mW, 0.711 mm2), and the own clock
   check reads 0.498 ns of skew and 2.491 ns of insertion. The table now moves the worst hundred by -0.414 to
   +0.223 ns, on lane 1's read data, so release 1.1 is not released.
+- x1 adds the long-net step to route-20's clock tree and runs it to the GDS. The sign-off command passes every check
+  but the record, the own clock check reads 0.487 ns of skew, and the table moves the worst hundred by -0.285 to
+  +0.050 ns, with no drive-1 cell on a net over 300 um left among them. The unscaled route-18 fit on the same wires
+  moves them by -0.184 to +0.074 ns.
+- x2 adds port buffers on their pins and a clock-pin skew step, from route-20's global placement to global routing.
+- route-21 is ``make signoff`` from a clean checkout of f4a4f5b (x2's changes). Its ECO stage found 0.621 ns of clock
+  spread on the extraction, delayed 22 subtrees and left 0.658 ns, and hold at the fast corner missed by 0.048 ns
+  on scan paths from the bins into the delay correction. The port buffers and the clock-pin step were taken out.
+- route-23 is ``make signoff`` from a clean checkout of 273a4a3, the long-net step with route-18's fit unscaled. The
+  sign-off checks that ran passed, but the table moved its worst hundred by -0.335 to +0.391 ns, and the scaled table
+  came back.

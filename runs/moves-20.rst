@@ -137,4 +137,4 @@ On route-21 the clock spread grew from 0.444 ns on global routes to 0.621 ns on 
 Layer table
 -----------
 
-Timed on x1's routed wires, the table of the route-18 fit without its scale (capacitance over 0.93) moves the worst hundred by -0.184 to +0.074 ns and predicts 84.4% of nets within 10%, against -0.285 to +0.050 ns and 82.6% with the scaled table. The 0.93 had centred route-18's move, which long port nets with small drivers set. With those bounded, the scale only shifts the many short nets, which the extraction finds slower than the table (median -0.12 ns a path on route-20). The unscaled table is the route-18 fit as ``make layer-rc LAYER_RC_RUN=route-18`` writes it, fitted on route-18 and judged on x1.
+Timed on x1's routed wires, the table of the route-18 fit without its scale (capacitance over 0.93) moves the worst hundred by -0.184 to +0.074 ns and predicts 84.4% of nets within 10%, against -0.285 to +0.050 ns and 82.6% with the scaled table. The 0.93 had centred route-18's move, which long port nets with small drivers set. With those bounded, the scale only shifts the many short nets, which the extraction finds slower than the table (median -0.12 ns a path on route-20). The unscaled table is the route-18 fit as ``make layer-rc LAYER_RC_RUN=route-18`` writes it, fitted on route-18 and judged on x1. Run route-23 (``make signoff`` from a clean clone of 273a4a3, the unscaled table with the long-net step) built a layout of its own with it, and there the worst hundred moved by -0.335 to +0.391 ns (84.5% of nets within 10%), so the scaled table was restored. Route-23's sign-off passed every check that ran before it was stopped in DRC.
