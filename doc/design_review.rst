@@ -172,12 +172,12 @@ Each row is a fault that a layout run showed in the plan, with the change that f
      - With the layer table's values on route-20's routed wires, the worst hundred setup paths moved by -0.414 to +0.223 ns to the extraction, against 0.3 ns. Five long nets of one path, driven by a flop and three buffers of drive 1 and a ``nand2_2`` (107 to 668 um), carried -0.27 ns of its -0.41 ns, and two buffers of drive 1 on 334 and 395 um carried +0.19 ns of another's +0.22 ns. The table misses a long wire's capacitance by up to 35%, and 70 of the hundred paths had a drive-1 cell on a net over 300 um.
      - serious
      - A driver on a path with less than 2.0 ns of setup slack at global routing is sized, or buffered, so that a 35% error in its wire capacitance moves the path by at most 0.02 ns (flow notes, Long nets).
-     - run route-21, table move of the worst hundred (``own-flow-results``) and ``make path-moves``
+     - release run route-22: -0.285 to +0.050 ns (``own-flow-results``), no drive-1 cell on a net over 300 um among the worst hundred (``make path-moves``)
    * - L7
      - Global placement left the port buffers up to 1.38 mm from their pins (``readout_tvalid``, 153 fF on an ``sg13g2_buf_2``). The ``readout_tready`` buffer stood 1.31 mm away on a port net of 143 fF, where route-18's hold repair put a 1 ns delay cell, which became that run's worst setup path (+0.289 ns) and its largest loss from global routing to sign-off (-0.963 ns).
      - minor
-     - Open. Moving every port buffer onto its pin before repair was tried in run route-21, together with the clock step of L8. Route-21 missed hold at the fast corner by 0.048 ns on four scan paths after its ECO stage had delayed 22 clock subtrees, and its clock spread at extraction was 0.66 ns. Which change caused that was not separated, so neither is in release 1.1. In release 1.1's runs no hold cell sits on a port net.
-     - runs/moves-20.rst (route-21); the release run's record for the port nets
+     - Open. Moving every port buffer onto its pin before repair was tried in run route-21, together with the clock step of L8. Route-21 missed hold at the fast corner by 0.048 ns on four scan paths after its ECO stage had delayed 22 clock subtrees, and its clock spread at extraction was 0.66 ns. Which change caused that was not separated, so neither is in release 1.1. In release 1.1 (route-22) ``readout_tready`` feeds its input buffer directly, which the long-net step sized to ``sg13g2_buf_4``, and no delay cell sits on it. The hold repair still puts a delay cell between 108 input pins (96 ``meta_data``, 8 ``spec_tdata``, 4 ``scan_in``) and their buffers, as in route-20.
+     - runs/moves-20.rst (route-21); runs/route-22.rst (port nets)
    * - L8
      - The tree builder hung one lane 2 register on an inner buffer of the lane's tree, 0.22 ns ahead of the rest of the lane. The leaf step skips a leaf with a late sink below it, so the spread stayed at 0.667 ns on global routes (trial x2).
      - minor

@@ -260,7 +260,7 @@ The rule applies to every signal net whose driver has less than ``LONG_NET_SLACK
      - 12.6 kohm
      - 4.5 fF (about 27 um)
 
-The hook prints every net that it treats and the count. Repair then checks design rules again, since a stronger driver loads the cell ahead of it more.
+The hook prints every net that it treats and the count. Repair then checks design rules again, since a stronger driver loads the cell ahead of it more. On release 1.1's run route-22 the step sized 1,510 drivers and buffered 541 nets, for 16,360 um2 of cell area and 0.12 mW against route-20, and the table's slack move of the worst hundred fell from -0.414 to +0.223 ns to -0.285 to +0.050 ns. The window leaves out a path that reaches it only later: on route-22 a path at 1.99 ns after the hold repair kept an ``sg13g2_buf_2`` on 1,341 um and moved by -0.29 ns, the largest move left.
 
 Detailed routing and finishing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

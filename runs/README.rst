@@ -415,6 +415,16 @@ route.
      - 
      - 
      - 
+   * - `route-22 <route-22.rst>`_
+     - eac4163
+     - release 1.1, make signoff from a clean checkout with the long-net step (SIGNOFF PASS, also --release, 47.2 mW); own skew 0.487 ns, table timing met, table share missed
+     - +0.300
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 0.728
+     - 55.9%
    * - `route-23 <moves-20.rst>`_
      - 273a4a3
      - make signoff from a clean checkout with the unscaled table; every check that ran passed, table timing missed (-0.335 to +0.391 ns), stopped during DRC
@@ -522,6 +532,10 @@ The runs in short:
 - route-21 is ``make signoff`` from a clean checkout of f4a4f5b (x2's changes). Its ECO stage found 0.621 ns of clock
   spread on the extraction, delayed 22 subtrees and left 0.658 ns, and hold at the fast corner missed by 0.048 ns
   on scan paths from the bins into the delay correction. The port buffers and the clock-pin step were taken out.
+- route-22 is release 1.1: ``make signoff`` from a clean checkout of eac4163, route-20's flow with the long-net step.
+  It repeats x1 figure for figure: the sign-off command passes every check, and ``signoff run --release`` too, with
+  47.2 mW and 0.728 mm2, the own clock check reads 0.487 ns of skew and 2.475 ns of insertion, and the table moves the
+  worst hundred by -0.285 to +0.050 ns. Only the table's share of nets within 10% misses (82.6%).
 - route-23 is ``make signoff`` from a clean checkout of 273a4a3, the long-net step with route-18's fit unscaled. The
   sign-off checks that ran passed, but the table moved its worst hundred by -0.335 to +0.391 ns, and the scaled table
   came back.
