@@ -181,9 +181,16 @@ check-floorplan-bad: $(PLACED)
 	done < tests/cases/floorplan_bad.expected
 	@echo "check-floorplan failed on every known fault"
 
+# The mutant check runs in an invocation of its own, after the others. In signoff 1.6d it
+# writes the script of each run while other threads of the same process start tools, and a
+# tool started in that moment can still hold the script open when the run starts, which then
+# fails with 'Text file busy' (seen once, in CI on 46dfce7, beside the bench check). Alone it
+# has fewer tools starting beside it; that makes the fault rarer and does not remove it.
 signoff-ci:
-	signoff run signoff/$(DESIGN_NAME).toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff_ci \
+	signoff run signoff/$(DESIGN_NAME).toml -j 4 --only lock,design,bench,coverage --out build/signoff_ci \
 	  | tee build/signoff_ci.log
+	signoff run signoff/$(DESIGN_NAME).toml -j 4 --only mutants --out build/signoff_ci_mutants \
+	  | tee build/signoff_ci_mutants.log
 
 ci:
 	scripts/run_ci.sh
