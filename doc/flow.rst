@@ -1,7 +1,7 @@
 Implementation flow
 ===================
 
-The spectrum accumulator is built from RTL to GDS by OpenROAD-flow-scripts (ORFS) on its IHP SG13G2 platform. The project's Makefile drives ORFS stage by stage, and the project's own technology set-up and Tcl hooks replace the stock steps where the block or the kit needs it. The flow is kept apart from the block. ``flow/`` holds what every block on this kit shares, and ``block/`` holds what belongs to this block alone. The next block brings its own ``block/`` folder and runs ``flow/`` unchanged.
+The spectrum accumulator is built from RTL to GDS by OpenROAD-flow-scripts (ORFS) on its IHP SG13G2 platform. Our Makefile drives ORFS stage by stage, and our own technology set-up and Tcl hooks replace the stock steps where the block or the kit needs it. The flow is kept apart from the block. ``flow/`` holds what every block on this kit shares, and ``block/`` holds what belongs to this block alone. The next block brings its own ``block/`` folder and runs ``flow/`` unchanged.
 
 Files
 -----
@@ -231,7 +231,7 @@ Before the pass on design rules, ``flow/hooks/long_nets.tcl`` bounds how far the
 
    \Delta t = e \, C_w \left(R_d + \tfrac{1}{2} r L\right)
 
-with ``e`` the error (``LONG_NET_ERROR``, 0.35), ``C_w`` the net's wire capacitance on global routes, ``R_d`` the driver's ``drive_resistance`` in the slow Liberty, ``r`` the table's signal-wire resistance per micron and ``L = C_w / c`` the length that the table's capacitance per micron gives. On route-20 the worst hundred setup paths at sign-off held up to 14 nets over 200 um (median 2), and those nets moved a path by -0.39 to +0.26 ns from the table to the extraction, while all its shorter nets together moved it by -0.28 to +0.02 ns (runs/moves-20.rst). The drivers of those long nets were small: 70 of the hundred paths had a cell of drive 1 on a net over 300 um, most of them buffers of drive 1 that the placement repair had put there for slew. Each net is allowed ``LONG_NET_DELAY`` (0.02 ns), so that five long nets that err the same way, as in a crowded channel, move a path by 0.1 ns.
+with ``e`` the error (``LONG_NET_ERROR``, 0.35), ``C_w`` the net's wire capacitance on global routes, ``R_d`` the driver's ``drive_resistance`` in the slow Liberty, ``r`` the table's signal-wire resistance per micron and ``L = C_w / c`` the length that the table's capacitance per micron gives. On route-20 the worst hundred setup paths at sign-off held up to 14 nets over 200 um (median 2), and those nets moved a path by -0.39 to +0.26 ns from the table to the extraction, while all its shorter nets together moved it by -0.28 to +0.02 ns (runs/moves-20.rst). The drivers of those long nets were small: 70 of the hundred paths had a cell of drive 1 on a net over 300 um, most of them buffers of drive 1 that the placement repair had put there for slew. We allow each net ``LONG_NET_DELAY`` (0.02 ns), so that five long nets that err the same way, as in a crowded channel, move a path by 0.1 ns.
 
 The rule applies to every signal net whose driver has less than ``LONG_NET_SLACK`` (2.0 ns) of setup slack on global routes. On route-20 every endpoint with more slack than that at global routing had at least 2.09 ns at sign-off, above the hundredth worst (1.68 ns). A driver that fails the rule is replaced by the weakest cell of its function (the kit names them ``FUNCTION_DRIVE``) that meets it. Where no size of its function is strong enough, the weakest of ``LONG_NET_BUFFERS`` that meets it goes after the driver. With the drive resistances of the slow Liberty this gives the following largest wire capacitance for each driver:
 

@@ -66,7 +66,7 @@ Outline and orientation
    * - obstructions of the abstract
      - Metal1 to TopMetal1 over the whole block
 
-The abstract states no symmetry, so it allows R0 only, and the block was built, extracted and checked in R0 only. The chip places all four instances in R0. A mirrored instance would keep each layer in its direction, but none has been checked. A rotated instance would turn the TopMetal1 straps and the pins across their layers' directions and is not supported.
+The abstract states no symmetry, so it allows R0 only, and the block was built, extracted and checked in R0 only. The chip places all four instances in R0. A mirrored instance would keep each layer in its direction, but we have not checked one. A rotated instance would turn the TopMetal1 straps and the pins across their layers' directions and is not supported.
 
 The chip may route over the block on TopMetal2 only.
 

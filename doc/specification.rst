@@ -7,7 +7,7 @@ The block is one flat level, ``spectrum_accumulator``, on IHP SG13G2. It closes 
 
 What is seen at the ports and registers, including the fixed-point formats of the delay correction and the readout packet, is specified in the *Spectrum accumulator interface*. This document covers the structure, the pipeline, the clocks and resets, the floorplan and the budgets behind them.
 
-The level is kept flat because the design has one main clock, eight macros and a single clock tree, and because the bin index and the samples fan out across the whole block on every shot. A partition boundary inside that fan-out would add budgets without saving run time.
+We keep the level flat because the design has one main clock, eight macros and a single clock tree, and because the bin index and the samples fan out across the whole block on every shot. A partition boundary inside that fan-out would add budgets without saving run time.
 
 Units
 -----
@@ -57,7 +57,7 @@ The plan's total is about 30,000 cells before scan. Cells are counted as the sig
 Sizing
 ~~~~~~
 
-``NUM_BINS`` is set once from the first synthesis, within 24 to 32, to come nearest 32,000 logic cells. At 32 bins the sign-off tool's size check gave 34,903 logic cells and 6,094 registers on the flow's netlist of run place-5. Each bin costs about 126 cells, so no value in the range reaches 32,000, and ``NUM_BINS`` is set to 24, the nearest. That is about 33,900 logic cells, which the runs table records as measured. Histogram rows of bins 24 to 31 stay unused in the SRAMs, because the row address keeps its 5 bin bits.
+``NUM_BINS`` is set once from the first synthesis, within 24 to 32, to come nearest 32,000 logic cells. At 32 bins the sign-off tool's size check gave 34,903 logic cells and 6,094 registers on the flow's netlist of run place-5. Each bin costs about 126 cells, so no value in the range reaches 32,000, and we set ``NUM_BINS`` to 24, the nearest. That is about 33,900 logic cells, which the runs table records as measured. Histogram rows of bins 24 to 31 stay unused in the SRAMs, because the row address keeps its 5 bin bits.
 
 The split by unit below comes from a separate Yosys synthesis that keeps the hierarchy (generic ABC script, slow library). It gives fewer cells in total than the flow's flat synthesis with its area script, so the shares matter more than the numbers.
 
@@ -345,7 +345,7 @@ The enables of the register file come through the most logic and keep the least 
 Floorplan
 ---------
 
-Utilization is standard-cell plus macro area over core area. The eight macros take 1.617 mm2 (4 x 1,201.1 um x 336.46 um). The plan expects about 0.60 mm2 of cells after synthesis with scan flops and 0.65 mm2 once ties, buffers and the tree are placed. At 53% this gives a core of about 4.2 mm2. The core is 1.6 times as high as it is wide, near 1,620 um x 2,590 um. The outline is fixed at RTL freeze from the measured area.
+Utilization is standard-cell plus macro area over core area. The eight macros take 1.617 mm2 (4 x 1,201.1 um x 336.46 um). The plan expects about 0.60 mm2 of cells after synthesis with scan flops and 0.65 mm2 once ties, buffers and the tree are placed. At 53% this gives a core of about 4.2 mm2. We use a core 1.6 times as high as it is wide, near 1,620 um x 2,590 um. The outline is fixed at RTL freeze from the measured area.
 
 - The macros form a stack in the north of the core, one lane a row, with the 1024x32 macro west of the 1024x64 macro (1,201.1 um a row). Their pins lie on one long edge, the south edge in orientation R0.
 - From north to south: lane 0 (R0, pins facing south), channel A, lane 1 (MX, pins facing north), lane 2 (R0) back to back with lane 1, channel B, lane 3 (R0, pins facing the south region). Channels are about 150 um high, so the stack is 4 x 336.46 + 2 x 150 = 1,646 um high. The stack is centered, which leaves corridors of about 209 um to the west and the east. Rows snap to the 3.78 um row pitch, so the placed design has channels of 147.4 um (A) and 151.2 um (B) and corridors of 204.5 um and 204.8 um (run place-7).

@@ -456,7 +456,7 @@ The runs in short:
   sign-off failed on setup and hold, clock skew and slew, electrical rules, one supply rail and missing
   configuration entries. Runs route-1 to route-3 use the RTL of a7f9756 and the flow of the working tree on top of
   c5c397d.
-- route-2 feeds the lanes' clock gates from a trunk of the block's own up the west corridor. It was judged at global routing
+- route-2 feeds the lanes' clock gates from a trunk of our own up the west corridor. It was judged at global routing
   and stopped in detailed routing.
 - route-3 is the second whole run from an empty build folder, with a layer table fitted to route-1's extraction,
   repair margins, the clock trunk, split clock fanout and a mended SRAM grid halo. Sign-off failed on setup in the

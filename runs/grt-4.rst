@@ -5,7 +5,7 @@ Route-3 missed setup at sign-off by 0.614 ns on 110 endpoints of the bin statist
 select of the requested bin, the 24:1 AND-OR and the 42-bit add shared one cycle. Commit b2f0106 selects the bin's
 count and sum in the cycle of the request and registers them, so the add and the write have a cycle of their own.
 
-b2f0106 was built with the flow of route-3 in a separate build folder (``make WORK=build/flow_rtl2 NUM_CORES=6 grt``)
+We built b2f0106 with the flow of route-3 in a separate build folder (``make WORK=build/flow_rtl2 NUM_CORES=6 grt``)
 and stopped at global routing, since a whole run and its sign-off would not have ended in the time left.
 
 .. code-block:: text

@@ -1,7 +1,7 @@
 moves-17: clock and slack moves on route-17
 ===========================================
 
-Route-17's layout was timed three ways at the slow corner with the functional constraints: its global-routed database on the global-route estimate (``5_1_grt.odb``), and its final database once with the layer table's values on the routed wires and once with the sign-off run's extraction. ``flow/parasitics_dump.tcl`` now also writes every clock pin's arrival with the gate and leaf above it, and the worst 300 setup paths split into the launch clock's arrival, the data path and the capture clock's arrival. ``flow/clock_moves.py`` compares the dumps. In these dumps the clock port's driving cell and source latency add about 0.13 ns to every arrival against the own clock-tree check, so only differences are compared here.
+We timed route-17's layout three ways at the slow corner with the functional constraints: its global-routed database on the global-route estimate (``5_1_grt.odb``), and its final database once with the layer table's values on the routed wires and once with the sign-off run's extraction. ``flow/parasitics_dump.tcl`` now also writes every clock pin's arrival with the gate and leaf above it, and the worst 300 setup paths split into the launch clock's arrival, the data path and the capture clock's arrival. ``flow/clock_moves.py`` compares the dumps. In these dumps the clock port's driving cell and source latency add about 0.13 ns to every arrival against the own clock-tree check, so only differences are compared here.
 
 Clock arrivals
 --------------

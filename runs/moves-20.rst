@@ -1,7 +1,7 @@
 moves-20: what carries the layer table's slack move on route-20
 ===============================================================
 
-Route-20 met every sign-off target but one of the flow's own: with the layer table's values on its routed wires, the worst hundred setup endpoints moved by -0.414 to +0.223 ns to the extraction, against 0.3 ns. Route-20's final database was timed at the slow corner with the functional constraints, once with the sign-off extraction and once with the table's SPEF (``flow/table_parasitics.tcl``), and split each of the hundred paths into its nets (``make path-moves``: ``flow/path_stages.tcl`` times the hundred with the extraction and then the same paths through the same pins with the table, and ``flow/path_moves.py`` compares them stage by stage). A net's stage runs from its driver's input to the next pin on the path, so it holds the driver's delay into that net and the wire's own. All hundred paths followed the same pins in both timings.
+Route-20 met every sign-off target but one of the flow's own: with the layer table's values on its routed wires, the worst hundred setup endpoints moved by -0.414 to +0.223 ns to the extraction, against 0.3 ns. We timed route-20's final database at the slow corner with the functional constraints, once with the sign-off extraction and once with the table's SPEF (``flow/table_parasitics.tcl``), and split each of the hundred paths into its nets (``make path-moves``: ``flow/path_stages.tcl`` times the hundred with the extraction and then the same paths through the same pins with the table, and ``flow/path_moves.py`` compares them stage by stage). A net's stage runs from its driver's input to the next pin on the path, so it holds the driver's delay into that net and the wire's own. All hundred paths followed the same pins in both timings.
 
 Where the move sits
 -------------------

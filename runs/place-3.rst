@@ -5,7 +5,7 @@ In place-2 the readout's row buffer, which registers the read data of all four l
 channel B. Lane 3 then had only 49% of its flops in the channel and 48% in the south region, and one flop of lane 2
 sat 500 um south of the channel, which cost its forwarding path 1.4 ns of wire.
 
-This run tried to hold the registers in place with inclusive regions: the flops of lanes 0 and 1 in channel A, of lanes 2
+We tried to hold the registers in place with inclusive regions: the flops of lanes 0 and 1 in channel A, of lanes 2
 and 3 in channel B, and of the readout in the southeast. Global placement stopped at once:
 
 .. code-block:: text

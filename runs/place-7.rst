@@ -4,7 +4,7 @@ place-7: placement at 24 bins
 .. image:: placement.png
    :height: 400
 
-The design now has 24 delay bins, the value that comes nearest 32,000 logic cells. It was placed with the flow of
+The design now has 24 delay bins, the value that comes nearest 32,000 logic cells. We placed it with the flow of
 place-6, changed only in the name of the floorplan-stage check, by ``make place`` with ``NUM_CORES=8``. It meets
 setup at the slow corner with 0.79 ns to spare, and no endpoint is under the placement margin of 0.6 ns.
 

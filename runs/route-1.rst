@@ -4,7 +4,7 @@ route-1: first whole run to GDS and sign-off
 .. image:: routed-1.png
    :height: 400
 
-The design was built from an empty build folder by ``make signoff`` with ``NUM_CORES=8``, on the RTL of a7f9756 and
+We built the design from an empty build folder by ``make signoff`` with ``NUM_CORES=8``, on the RTL of a7f9756 and
 the flow with its first clock-tree and routing stages. The tree was the tree builder's own, with the macros' clock
 pins moved onto lane leaves and a skew step judged on placement parasitics. Routing was clean, and the sign-off
 command ran in full (both modes, ``-j 5``) on the result. Its verdict was SIGNOFF FAIL.

@@ -10,7 +10,7 @@ Changes
 
 - The four lanes' clock gates are placed at the west end of the channel that their macros' pins face, before
   the tree is built (``flow/hooks/clock_tree.tcl``).
-- After the tree is built, the gates are fed by a trunk of the block's own: five ``sg13g2_buf_16`` from the clock port up
+- After the tree is built, the gates are fed by a trunk of our own: five ``sg13g2_buf_16`` from the clock port up
   the west corridor, tapped at channel B after three and at channel A after five. The tree builder's buffers that
   fed only the gates are removed (``flow/hooks/clock_repair.tcl``).
 - The skew step is judged on global routes instead of placement parasitics. It removes the tree builder's delay

@@ -4,7 +4,7 @@ route-3: fitted layer table, own clock trunk and the second sign-off run
 .. image:: routed.png
    :height: 400
 
-The design was built again from an empty build folder by ``make signoff SIGNOFF_FLAGS=--record`` with
+We built the design again from an empty build folder by ``make signoff SIGNOFF_FLAGS=--record`` with
 ``NUM_CORES=8``, with every fix that route-1 and route-2 called for:
 
 - the lanes' clock gates at the west end of their channels and a trunk of five ``sg13g2_buf_16`` up the west

@@ -1,9 +1,10 @@
 route-4: the split bin statistics update to GDS, timing checks only
 ===================================================================
 
-Grt-4 showed the bin statistics update split over two cycles (b2f0106) at global routing. The same RTL was then taken on through detailed routing to the GDS (``make NUM_CORES=8 gds`` in ``build/flow``,
-rebuilt from synthesis because the flow settings had changed since the folder was last built), and only the
-timing, clock and electrical checks of sign-off were run (``signoff run ... --only slack,clocks,electrical``). Routing,
+Grt-4 showed the bin statistics update split over two cycles (b2f0106) at global routing. With the time left in the
+working day we took the same RTL on through detailed routing to the GDS (``make NUM_CORES=8 gds`` in ``build/flow``,
+rebuilt from synthesis because the flow settings had changed since the folder was last built) and ran only the
+timing, clock and electrical checks of sign-off (``signoff run ... --only slack,clocks,electrical``). Routing,
 DRC, LVS, IR drop and the other checks were not run on this layout, and the own clock check was run after it.
 
 .. code-block:: text

@@ -50,7 +50,7 @@ foreach name $::sram_clocks {
 }
 
 # LANE CLOCK TRUNK
-# The lanes' clock gates are fed by a trunk of the block's own, from the clock port up the
+# The lanes' clock gates are fed by a trunk of our own, from the clock port up the
 # west corridor past lane 3's pin edge to channel B and on to channel A, with a
 # buffer every 450 um at most. The tree builder feeds them from the middle of the
 # macro stack, and its wires to the channels detour around the macro rows.
