@@ -396,7 +396,7 @@ Hold is repaired to a margin of 0.1 ns at the fast corner on global routes, and 
 
 With the per-corner values (route-17), the 424 timed SRAM input pins lost at most 0.084 ns from global routing to sign-off and kept at least +0.196 ns. Of the 7,721 endpoints under 0.3 ns of hold slack on global routes, the median lost 0.006 ns, the 99th percentile 0.048 ns, and two lost more than the margin: 0.117 ns, on scan paths from the readout's row buffer into lane 2, which had slack to spare. The worst hold slack at sign-off was +0.024 ns, on a scan path between the row-buffer slots that sat at the margin and lost 0.08 ns. The 0.1 ns margin therefore held on route-17 with little room, and covering every measured move would need 0.12 ns.
 
-Since route-18 the ECO stage repairs hold once more on the extraction, to 0.08 ns, which covers the moves of its own full detailed route (up to 0.05 ns on route-17's layout). On the release candidate route-20 (``make margins``, fast corner, functional constraints), of the 8,175 endpoints under 0.3 ns of hold slack on global routes the median lost 0.004 ns, the 99th percentile 0.048 ns and the largest 0.113 ns (``readout_tdata[61]``, an output port, +0.290 to +0.177 ns); two lost more than 0.1 ns, both with over 0.17 ns left. The worst hold at sign-off was +0.058 ns (route-18: +0.061 ns, largest loss 0.100 ns). The global-route margin of 0.1 ns stays: what it misses by a few picoseconds, the ECO stage's repair on the extraction catches (26 endpoints in route-20, 78 in route-18).
+Since route-18 the ECO stage repairs hold once more on the extraction, to 0.08 ns, which covers the moves of its own full detailed route (up to 0.05 ns on route-17's layout). On the release candidate route-20 (``make margins``, fast corner, functional constraints), of the 8,175 endpoints under 0.3 ns of hold slack on global routes the median lost 0.004 ns, the 99th percentile 0.048 ns and the largest 0.113 ns (``readout_tdata[61]``, an output port, +0.290 to +0.177 ns); two lost more than 0.1 ns, both with over 0.17 ns left. The worst hold at sign-off was +0.058 ns (route-18: +0.061 ns, largest loss 0.100 ns). The global-route margin of 0.1 ns stays: what it misses by a few picoseconds, the ECO stage's repair on the extraction catches (26 endpoints in route-20, 78 in route-18). On release 1.1's route-22, the median lost 0.003 ns, the 99th percentile 0.045 ns and the largest 0.119 ns, again on ``readout_tdata[61]`` (+0.171 ns left), and the setup moves kept inside every margin: placement lost at most 0.485 ns within 1 ns of failing (the ``presetn`` release into its synchronizer, against 0.6 ns), and the clock tree and global routing lost nothing there.
 
 The SRAM pins' own move is now inside the margin, but route-7's layout timed with the same per-corner values had one address pin that lost 0.138 ns, whose long net the table overestimates, so each SRAM pin under 0.25 ns of hold slack (the margin plus that move, rounded up) still gets a delay cell of its own. Slew and capacitance are repaired with 20% in hand, and every net to 1.2 ns of slew, well inside the cells' own 2.5 ns. After global routing, design rules are repaired once more, and every SRAM pin at risk gets a cell beside it: a delay cell on an input with less than 0.25 ns of hold slack at the fast corner, a buffer on an input over 80% of the 0.595 ns slew limit, and a buffer on an output whose net exceeds 38 fF of its 64 fF limit.
 

@@ -61,4 +61,20 @@ Power (``scripts/power_breakdown.py``): SRAM macros 25.926 mW, flops 10.459 mW, 
 
 Equivalence: one of 19,081 compare points (``u_delay_correction.stage3_edge_slope_high[32]``) rests on 20,000 random cycles rather than a proof, as the command notes.
 
-Not run on this build: ``make margins`` (the hold move from global routing to sign-off), and no chip-level timing.
+``make margins`` ran later on the same build (its recipe, on the release clone's databases and sign-off extraction):
+
+.. code-block:: text
+
+   sign-off: worst setup slack +0.307 ns at u_link_reset_sync_clk.stage1$_DFF_PN0_/RESET_B
+   stage         endpoints within the window  largest loss to sign-off  moves of the worst 100 at sign-off (least, median, most)
+   placement     3                            +0.485 ns                 -0.485 -0.004 +0.731 ns
+   clock_tree    3                            -0.076 ns                 -0.067 +0.298 +0.791 ns
+   global_route  2                            -0.094 ns                 +0.094 +0.502 +0.547 ns
+   hold, global_route to sign-off, 8163 endpoints under 0.3 ns at global_route (0 of them above 0.5 ns at sign-off):
+     median loss +0.003 ns, 99th percentile +0.045 ns, largest +0.119 ns at readout_tdata[61], 2 over the 0.1 ns margin
+     over the margin: readout_tdata[60] +0.275 -> +0.164 ns
+     over the margin: readout_tdata[61] +0.290 -> +0.171 ns
+
+Every margin holds on this build. The one setup loss inside a stage's window is the ``presetn`` release into the reset synchronizer, 0.485 ns from placement (ideal clocks) against the 0.6 ns placement margin. The clock tree and global routing lose nothing near failing. The two hold losses over 0.1 ns are the readout output ports, as in route-20, with over 0.16 ns left. The dump's worst setup slack (+0.307 ns) is 7 ps above the sign-off command's on the same endpoint (+0.300 ns). The cause of that difference was not looked into.
+
+Not run on this build: no chip-level timing.
