@@ -37,7 +37,8 @@ OPENROAD = nice -n 10 openroad -threads $(NUM_CORES) -no_init -no_splash -exit
 
 # STAGE INPUTS
 FLOORPLAN_HOOKS = $(addprefix flow/hooks/,tracks.tcl fastroute.tcl scan.tcl rows.tcl) $(BLOCK_FLOORPLAN_HOOKS)
-PLACE_HOOKS = $(addprefix flow/hooks/,check_place.tcl netlist.tcl) $(BLOCK_PLACE_HOOKS)
+PLACE_HOOKS = $(addprefix flow/hooks/,check_place.tcl before_repair.tcl port_buffers.tcl spare_cells.tcl netlist.tcl) flow/spares.tcl \
+  $(BLOCK_PLACE_HOOKS)
 CTS_HOOKS = $(addprefix flow/hooks/,clock_repair.tcl gated_trees.tcl netlist.tcl fastroute.tcl check_place.tcl) $(BLOCK_CTS_HOOKS)
 ROUTE_HOOKS = $(addprefix flow/hooks/,fastroute.tcl global_route.tcl macro_pins.tcl long_nets.tcl netlist.tcl) $(BLOCK_ROUTE_HOOKS)
 FRONT_CONFIG = flow/flow.mk $(BLOCK)/block.mk $(BLOCK)/config.mk
@@ -53,7 +54,7 @@ ROUTE_INPUTS = $(BACK_CONFIG) $(ROUTE_HOOKS)
 ECO_INPUTS = $(BACK_CONFIG) flow/eco.tcl flow/eco_timing.tcl flow/eco_figures.tcl flow/hooks/gated_trees.tcl flow/hooks/netlist.tcl flow/hooks/fastroute.tcl \
   flow/tech/layer_rc.tsv $(SDC_INPUTS)
 
-.PHONY: tech synth synth-units floorplan place place-report cts grt route eco final gds picture routed-picture ci-flow \
+.PHONY: tech synth synth-units floorplan place place-report spare-report cts grt route eco metal-eco final gds picture routed-picture ci-flow \
   signoff-early check-floorplan check-floorplan-bad signoff-ci ci signoff clean-flow FORCE
 
 tech: $(TECH_DIR)/tech.mk
@@ -134,6 +135,28 @@ $(ROUTED): $(ECO)
 	cp $(ECO) $(ROUTED)
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 
+# METAL-ONLY ECO
+# A late change that connects existing cells (spares) on a finished database.
+# METAL_ECO_CHANGE names a Tcl file of odb edits. Only the nets whose pins it changes
+# are routed again, and every other wire and every cell stays as it is.
+METAL_ECO_BASE ?= $(FINAL)
+METAL_ECO_CHANGE ?=
+METAL_ECO = $(WORK)/metal_eco
+ROUTING_LAYERS = MIN_ROUTING_LAYER=$$(sed -n "s/^export MIN_ROUTING_LAYER = //p" flow/flow.mk) \
+  MAX_ROUTING_LAYER=$$(sed -n "s/^export MAX_ROUTING_LAYER = //p" flow/flow.mk)
+
+metal-eco: $(METAL_ECO_BASE)
+	@test -n "$(METAL_ECO_CHANGE)" || { echo "METAL_ECO_CHANGE names no change file"; exit 1; }
+	mkdir -p $(METAL_ECO)
+	rm -f $(METAL_ECO)/changed.odb $(METAL_ECO)/routed.odb
+	ECO_BASE_DB=$(METAL_ECO_BASE) ECO_CHANGE=$(METAL_ECO_CHANGE) ECO_CHANGED_DB=$(METAL_ECO)/changed.odb \
+	  ECO_CHANGED_NETS=$(METAL_ECO)/changed_nets.txt $(ROUTING_LAYERS) \
+	  $(OPENROAD) flow/eco_change.tcl 2>&1 | tee $(METAL_ECO)/change.log
+	ECO_ROUTE_DB=$(METAL_ECO)/changed.odb ECO_ROUTE_NETS=$(METAL_ECO)/changed_nets.txt \
+	  ECO_ROUTE_OUT=$(METAL_ECO)/routed.odb ECO_ROUTE_REPORTS=$(METAL_ECO) $(ROUTING_LAYERS) \
+	  $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(METAL_ECO)/route.log
+	test -s $(METAL_ECO)/routed.odb
+
 # FINISHING
 $(FINAL): $(ROUTED)
 	$(ORFS) do-final
@@ -145,6 +168,12 @@ place-report: $(PLACED)
 	ODB=$(PLACED) SDC=$(FUNC_SDC) OUT=$(REPORTS)/place_timing TECH_DIR=$(TECH_DIR) \
 	  SETUP_MARGIN=$$(sed -n "s/^export PLACE_SETUP_MARGIN = //p" flow/flow.mk) \
 	  $(OPENROAD) flow/report_timing.tcl
+
+# Spares of each kind and how far the farthest logic cell lies from one, on the
+# placed database or on the one that SPARE_ODB names.
+SPARE_ODB ?= $(PLACED)
+spare-report:
+	ODB=$(SPARE_ODB) $(OPENROAD) flow/spare_report.tcl
 
 picture: $(PLACED)
 	mkdir -p runs

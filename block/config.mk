@@ -27,6 +27,13 @@ export PRE_IO_PLACEMENT_TCL = $(BLOCK)/hooks/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(BLOCK)/hooks/scan_chains.tcl
 export SCAN_PORT_BUFFER = sg13g2_buf_2
 
+# Spare clusters are shared out over these regions by their cells. A region is named
+# by the prefixes of its registers' names.
+export SPARE_CLUSTERS = 30
+export SPARE_REGIONS = lane_0:u_lane0 lane_1:u_lane1 lane_2:u_lane2 lane_3:u_lane3 \
+  matcher:u_shot_matcher,u_delay_correction,u_accumulator_control readout:u_readout_sequencer \
+  registers:u_register_file apb:u_apb_interface bins:u_bin_statistics inputs:u_spectrum_input,u_metadata_input
+
 # FLOW
 include flow/flow.mk
 

@@ -10,9 +10,15 @@ extract_corners
 report_figures before
 
 # EDITS
-# Every edit is made inside one incremental global route, so that only the nets
-# that change are routed again. The cells that are already placed stay where they
-# are.
+# Every edit is made inside one incremental global route, so that only the nets that
+# change are routed again. The cells that are already placed stay where they are.
+# Each net's pins are noted first, to find the nets that the edits change.
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set pins_before [$net getName] [netlist::net_pins $net]
+  }
+}
 remove_fillers
 set kept [dict create]
 foreach inst [$block getInsts] {
@@ -96,18 +102,30 @@ foreach inst $locked {
 puts "eco: [llength $changed] new or resized cells"
 
 # ROUTING
-# The detailed router cannot take its own routes back on this kit: it reads its
-# off-track jogs to ports and macro pins as non-orthogonal wires and stops
-# (DRT-1010), and with those nets taken up it still read 294,419 violations after
-# three passes (min-area patches and shorts on route-17's wires). Every signal and
-# clock wire is therefore taken up, and the design is routed again from its global
-# routes, which the incremental global route has updated for the changed nets.
+# Only the nets whose pins changed, and those of new, resized or moved cells, lose
+# their wires and are routed again. The detailed router keeps every other wire. If it
+# stops on reading a stored wire, as it did on route-17 (DRT-1010, runs/eco-2.rst),
+# every signal and clock wire is taken up and the design is routed again from its
+# global routes.
 set nets [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [netlist::net_pins $net]} {
+    dict set nets $net 1
+  }
+}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set nets $net 1
+    }
+  }
+}
+foreach net [dict keys $nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    dict set nets $net 1
   }
 }
 puts "eco: [dict size $nets] nets routed again"
@@ -116,7 +134,15 @@ set route_args [list -output_drc $reports/5_4_eco_drc.rpt -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route {*}$route_args
+if {[catch {detailed_route {*}$route_args} message]} {
+  puts "eco: the detailed router stopped ($message), so every wire is routed again"
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route {*}$route_args
+}
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args

@@ -53,6 +53,20 @@ export TAPCELL_TCL = flow/hooks/rows.tcl
 # PLACEMENT
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Port buffers go onto their pins, and spare cells are added, before repair. A port
+# buffer within 40 um of its pin adds at most 7.4 fF of wire at the slow corner
+# (flow notes, Port buffers).
+export PRE_RESIZE_TCL = flow/hooks/before_repair.tcl
+export PORT_BUFFER_DISTANCE = 40
+
+# Spare cells for metal-only changes are placed in clusters. A cluster holds what one
+# late change takes (a register field with its decode and read-back, a compare
+# condition or a gate on a control), as master:count. The block names its regions
+# and the number of clusters.
+export SPARE_CELLS = sg13g2_sdfrbpq_1:2 sg13g2_mux2_1:2 sg13g2_nand2_1:4 sg13g2_nor2_1:4 sg13g2_inv_1:4 \
+  sg13g2_xor2_1:2 sg13g2_xnor2_1:1 sg13g2_a21o_1:2 sg13g2_buf_2:2
+export SPARE_TIE_CELLS = $(TECH_TIELO) $(TECH_TIEHI)
 export POST_DETAIL_PLACE_TCL = flow/hooks/check_place.tcl
 
 # SETUP MARGINS

@@ -292,7 +292,8 @@ note "ports: [array get sides]"
 # SCAN
 # Every flop is a scan flop on one of eight chains. Chains 0 to 6 hold the clk
 # domain, balanced in length, and chain 7 the pclk domain. No chain ends on the
-# first stage of a synchronizer.
+# first stage of a synchronizer. Spare flops are left out: their inputs are tied
+# until a change takes them.
 proc passes_data {inst} {
   return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
 }
@@ -346,6 +347,7 @@ set scan_flops {}
 set plain_flops 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match sg13g2_sdf* $master]} {
     lappend scan_flops $inst
   } elseif {[regexp {^sg13g2_(df|dl|sdl)} $master]} {

@@ -42,9 +42,10 @@ def chain_lengths(scan_log):
     return [lengths[chain] for chain in range(CHAINS)]
 
 
+# Spare flops stay off the chains until a change takes them.
 def scan_flop_count(netlist):
     text = netlist.read_text(errors="replace")
-    return len(re.findall(r"^\s*sg13g2_sdf\w+\s+\S+\s*\(", text, re.MULTILINE))
+    return len(re.findall(r"^\s*sg13g2_sdf\w+\s+(?!spare_)\S+\s*\(", text, re.MULTILINE))
 
 
 # MODELS

@@ -1,3 +1,4 @@
+source flow/hooks/netlist.tcl
 set block [ord::get_db_block]
 
 # PLACEMENT
@@ -19,16 +20,39 @@ foreach net {VDD VSS} {
 }
 
 # CONSTRAINTS
-# The same checks as check_setup, which only warns.
+# The same checks as check_setup, which only warns. A pin held constant, such as the
+# tied clock pin of a spare flop, is left out, since it can never take a clock.
 set problems 0
 foreach finding [sta::check_timing_cmd 1 1 1 1 1 1 1] {
+  set objects {}
+  foreach object [lrange $finding 1 end] {
+    set pin [sta::find_pin $object]
+    if {$pin ne "NULL" && [sta::pin_sim_logic_value $pin] in {0 1}} continue
+    lappend objects $object
+  }
+  if {[llength $finding] > 1 && ![llength $objects]} continue
   puts "check_setup: [lindex $finding 0]"
-  foreach object [lrange $finding 1 20] { puts "  $object" }
+  foreach object [lrange $objects 0 19] { puts "  $object" }
   incr problems
 }
 if {$problems} {
   error "check_setup finds $problems kinds of unconstrained or unclocked paths"
 }
+
+# PORT BUFFERS
+# Each port's buffer stands within PORT_BUFFER_DISTANCE of its pin (flow notes,
+# Port buffers).
+set farthest 0.0
+foreach bterm [$block getBTerms] {
+  set buffer [netlist::port_buffer $bterm]
+  if {$buffer eq ""} continue
+  set distance [netlist::pin_distance $buffer $bterm]
+  if {$distance > $::env(PORT_BUFFER_DISTANCE)} {
+    error [format "port buffer %s stands %.1f um from the pin of %s" [$buffer getName] $distance [$bterm getName]]
+  }
+  set farthest [expr {max($farthest, $distance)}]
+}
+puts [format "port buffers: the farthest stands %.1f um from its pin" $farthest]
 
 # CLOCK NETS
 # Only the kit's buffers, inverters and the scan clock gate may sit between a clock port and its registers.

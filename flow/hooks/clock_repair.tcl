@@ -236,8 +236,12 @@ for {set round 0} {$round < 8} {incr round} {
 }
 
 # A leaf with a sink below it, directly or through a clock gate, within a buffer's
-# delay of the latest one is left alone: in route-19 such a leaf was delayed, and
-# the latest sink rose by 0.1 ns in each of eight rounds (2.59 to 3.43 ns).
+# delay of the latest one is not delayed: in route-19 such a leaf was, and the
+# latest sink rose by 0.1 ns in each of eight rounds (2.59 to 3.43 ns). Its early
+# sinks get the buffer at their own clock pins instead. The tree builder can hang a
+# single register on an inner buffer of a lane's tree, which put it 0.22 ns ahead
+# of the rest of the lane and the tree's spread at 0.67 ns (trial x2 of
+# runs/moves-20.rst).
 set skew_buffers 0
 for {set round 0} {$round < 8} {incr round} {
   set arrivals [gated_trees::clock_arrivals $core_clock]
@@ -245,21 +249,30 @@ for {set round 0} {$round < 8} {incr round} {
   set floor [expr {$latest - $skew_window}]
   set ranges [gated_trees::subtree_arrivals $core_clock]
   set early {}
+  set early_pins {}
   foreach row $arrivals {
     lassign $row arrival pin
     if {$arrival >= $floor} break
-    set leaf [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+    set iterm [sta::sta_to_db_pin $pin]
+    set leaf [[[$iterm getNet] getFirstOutput] getInst]
     lassign [dict get $ranges $leaf] earliest last
-    if {$last + 0.15 > $latest} continue
-    dict set early $leaf 1
+    if {$last + 0.15 > $latest} {
+      lappend early_pins $iterm
+    } else {
+      dict set early $leaf 1
+    }
   }
-  if {![dict size $early]} break
-  puts [format "round %d: %d leaves before %.3f ns" $round [dict size $early] $floor]
+  if {![dict size $early] && ![llength $early_pins]} break
+  puts [format "round %d: %d leaves and %d clock pins before %.3f ns" $round [dict size $early] \
+    [llength $early_pins] $floor]
   set additions {}
   dict for {leaf unused} $early {
     set input [$leaf findITerm A]
     if {$input eq "NULL"} continue
     lappend additions [list $input sg13g2_buf_2 clock_skew_buffer_[incr skew_buffers]]
+  }
+  foreach iterm $early_pins {
+    lappend additions [list $iterm sg13g2_buf_2 clock_skew_buffer_[incr skew_buffers]]
   }
   netlist::insert_cells $additions CLOCK
 }

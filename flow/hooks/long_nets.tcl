@@ -107,44 +107,51 @@ namespace eval ::long_nets {
     return $changes
   }
 
-  proc apply {changes} {
+  # Buffers go in ahead of sizes. After estimate_parasitics, odb reports every edit to
+  # the estimator until the first buffer insertion ends, and a size made before that
+  # stops the insertion with EST-0104 (trial spares-1, whose first net took a size).
+  proc apply {changes label} {
     set index 0
-    foreach change $changes {
-      lassign $change net inst master wire_cap moved action
-      lassign $action kind cell
-      if {$kind eq "size"} {
-        replace_cell $inst $cell
-      } else {
-        set location [[[ord::get_db_block] findInst $inst] getLocation]
-        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-        insert_buffer -buffer_cell $cell -net $net -buffer_name long_net_buffer_[incr index] \
-          -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach wanted {buffer size} {
+      foreach change $changes {
+        lassign $change net inst master wire_cap moved action
+        lassign $action kind cell
+        if {$kind ne $wanted} continue
+        if {$kind eq "size"} {
+          replace_cell $inst $cell
+        } else {
+          lassign [[[ord::get_db_block] findInst $inst] getLocation] x y
+          insert_buffer -buffer_cell $cell -net $net -buffer_name long_net_${label}_buffer_[incr index] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        }
       }
     }
   }
-}
 
-# LONG NETS
-# The layer table misses a long wire's capacitance by up to 35% (95th percentile of
-# the nets over 300 um in route-20), because the wire's neighbours set it. A driver
-# on a path near critical must be strong enough that this error moves the path by
-# no more than LONG_NET_DELAY. It is sized up within its function, or given a buffer
-# where its function has no size strong enough. The limits are derived in the flow notes.
-estimate_parasitics -global_routing
-set wire [long_nets::table_wire $::env(LONG_NET_LAYER_RC)]
-set changes [long_nets::find $::env(LONG_NET_ERROR) [expr {$::env(LONG_NET_DELAY) * 1e-9}] \
-  $::env(LONG_NET_SLACK) $wire $::env(LONG_NET_BUFFERS)]
-set sized 0
-foreach change $changes {
-  lassign $change net inst master wire_cap moved action
-  puts [format "long net %s: %s (%s) on %.1f fF could move %.3f ns, %s" $net $inst $master \
-    [expr {$wire_cap * 1e15}] [expr {$moved * 1e9}] [join $action " "]]
-  if {[lindex $action 0] eq "size"} { incr sized }
+  # Finds and mends the drivers that fail the rule, inside one incremental global
+  # route. The label names the pass in the log.
+  proc step {label} {
+    estimate_parasitics -global_routing
+    set wire [table_wire $::env(LONG_NET_LAYER_RC)]
+    set changes [find $::env(LONG_NET_ERROR) [expr {$::env(LONG_NET_DELAY) * 1e-9}] \
+      $::env(LONG_NET_SLACK) $wire $::env(LONG_NET_BUFFERS)]
+    set sized 0
+    foreach change $changes {
+      lassign $change net inst master wire_cap moved action
+      puts [format "long net %s: %s (%s) on %.1f fF could move %.3f ns, %s" $net $inst $master \
+        [expr {$wire_cap * 1e15}] [expr {$moved * 1e9}] [join $action " "]]
+      if {[lindex $action 0] eq "size"} { incr sized }
+    }
+    global_route -start_incremental
+    apply $changes $label
+    detailed_placement
+    global_route -end_incremental
+
+    # Without any buffer the sizes stay reported, and the next repair would stop with
+    # EST-0104. A placement estimate clears them, and the routed one replaces it.
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+    puts "long nets, $label: $sized drivers sized, [expr {[llength $changes] - $sized}] buffered"
+  }
 }
-global_route -start_incremental
-long_nets::apply $changes
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-puts "long nets: $sized drivers sized, [expr {[llength $changes] - $sized}] buffered"
-report_worst_slack -max

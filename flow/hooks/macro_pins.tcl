@@ -19,6 +19,14 @@ set load_target 38e-15
 
 source flow/hooks/long_nets.tcl
 
+# LONG NETS
+# The layer table misses a long wire's capacitance by up to 35% (95th percentile of
+# the nets over 300 um in route-20), because the wire's neighbours set it. A driver
+# on a path near critical must be strong enough that this error moves the path by
+# no more than LONG_NET_DELAY. It is sized up within its function, or given a buffer
+# where its function has no size strong enough. The limits are derived in the flow notes.
+long_nets::step first
+
 # DESIGN RULES AGAIN
 # The stock order repairs design rules ahead of timing, and timing repair can
 # leave a net over its load limit. A last pass catches those. It must come before
@@ -41,6 +49,28 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+report_worst_slack -min
+
+# LONG NETS AGAIN
+# The hold repair above can have slowed a path into the long-net window, so the
+# rule runs again on the slack that it left, and hold is repaired once more.
+long_nets::step second
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -min
+
+# PORT DELAY CELLS
+# Hold repair puts its delay cell at the driver, which for an input port is the
+# port's buffer at the pin, so the delay cell drove the wire into the block. Each
+# delay cell behind an input port goes next to the registers that it delays, and
+# the port's buffer drives the wire. This comes after the last resizer command,
+# since the moves are made in odb.
+set moved [netlist::move_port_delay_cells]
+puts "port delay cells moved to their loads: $moved"
 report_worst_slack -min
 
 # PINS
