@@ -39,7 +39,7 @@ export POST_GLOBAL_ROUTE_TCL = flow/hooks/macro_pins.tcl
 export LONG_NET_LAYER_RC = flow/tech/layer_rc.tsv
 export LONG_NET_ERROR = 0.35
 export LONG_NET_DELAY = 0.02
-export LONG_NET_SLACK = 2.72
+export LONG_NET_SLACK = 2.06
 export LONG_NET_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
 # The cells that hold repair inserts. Those behind an input port are moved next to
