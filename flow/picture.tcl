@@ -23,5 +23,14 @@ gui::show {
   gui::set_display_controls "Layers/TopMetal1" visible false
   gui::set_display_controls "Layers/TopVia1" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
+
+  # Cells named by HIGHLIGHT, a list of glob patterns, each in a colour of its own.
+  if {[info exists ::env(HIGHLIGHT)]} {
+    set group 0
+    foreach pattern $::env(HIGHLIGHT) {
+      select -type Inst -name $pattern -highlight $group
+      incr group
+    }
+  }
   save_image -resolution $::resolution $::env(PNG)
 } false

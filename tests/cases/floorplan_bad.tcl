@@ -17,9 +17,11 @@ set die [$block getDieArea]
 place_pin -pin_name meta_valid -layer Metal2 -location [list 800.16 [expr {double([$die yMax]) / $per_micron}]] \
   -force_to_die_boundary
 
-# One flop left off scan enable, and another off its chain
+# One flop left off scan enable, and another off its chain. Spare flops are on no
+# chain and their tie nets are dont_touch.
 set flops {}
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { lappend flops [$inst getName] }
 }
 set flops [lsort $flops]
