@@ -77,6 +77,13 @@ for {set round 0} {$round < $::env(ECO_CLOCK_ROUNDS)} {incr round} {
 }
 puts "eco: $kept_buffers clock buffers"
 
+# DESIGN RULES
+# A detailed route can take a long net well past its global-route estimate: in
+# route-25 a buf_1 (place13656) drove 400 fF of a 300 fF limit, and its loads saw
+# 2.549 ns of slew. Design rules are repaired on the extraction with the flow's margins.
+report_check_types -max_slew -max_capacitance -violators
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
 # TIMING
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

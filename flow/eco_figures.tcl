@@ -8,3 +8,4 @@ source flow/eco_timing.tcl
 extract_corners
 report_figures after
 report_clock_skew -setup -scenes slow -digits 3 > $::env(REPORTS_DIR)/5_4_eco_skew.rpt
+report_check_types -max_slew -max_capacitance -violators
