@@ -174,15 +174,45 @@ Each row is a fault that a layout run showed in the plan, with the change that f
      - A driver on a path with less than 2.0 ns of setup slack at global routing is sized, or buffered, so that a 35% error in its wire capacitance moves the path by at most 0.02 ns (flow notes, Long nets).
      - release run route-22: -0.285 to +0.050 ns (``own-flow-results``), no drive-1 cell on a net over 300 um among the worst hundred (``make path-moves``)
    * - L7
-     - Global placement left the port buffers up to 1.38 mm from their pins (``readout_tvalid``, 153 fF on an ``sg13g2_buf_2``). The ``readout_tready`` buffer stood 1.31 mm away on a port net of 143 fF, where route-18's hold repair put a 1 ns delay cell, which became that run's worst setup path (+0.289 ns) and its largest loss from global routing to sign-off (-0.963 ns).
+     - Global placement left the port buffers up to 1.38 mm from their pins (``readout_tvalid``, 153 fF on an ``sg13g2_buf_2``), so the chip's drivers and loads saw that wire and the Liberty models carried up to 150 fF of pin capacitance. The ``readout_tready`` buffer stood 1.31 mm away on a port net of 143 fF, where route-18's hold repair put a 1 ns delay cell, which became that run's worst setup path (+0.289 ns). The hold repair also put a delay cell between 108 input pins and their buffers (route-22).
      - minor
-     - Open. Moving every port buffer onto its pin before repair was tried in run route-21, together with the clock step of L8. Route-21 missed hold at the fast corner by 0.048 ns on four scan paths after its ECO stage had delayed 22 clock subtrees, and its clock spread at extraction was 0.66 ns. Which change caused that was not separated, so neither is in release 1.1. In release 1.1 (route-22) ``readout_tready`` feeds its input buffer directly, which the long-net step sized to ``sg13g2_buf_4``, and no delay cell sits on it. The hold repair still puts a delay cell between 108 input pins (96 ``meta_data``, 8 ``spec_tdata``, 4 ``scan_in``) and their buffers, as in route-20.
-     - runs/moves-20.rst (route-21); runs/route-22.rst (port nets)
+     - Every port buffer goes onto its pin before repair and must stand within 40 um of it, which the placement stage checks (flow notes, Port buffers). Hold delay cells on input ports' nets or behind their buffers are moved to the middle of what they drive; the repair still puts most of them ahead of the buffer, at the pin, where this block's input registers also sit (open for blocks with registers far from their pins). Judged alone at global routing on route-22's placement (trial p22b): port slacks within 0.18 ns of route-22's or better, fast hold +0.100 ns, overflow 0; its clock spread of 0.667 ns came from L8.
+     - trial p22b (runs/route-25.rst) and run route-26; integration notes, pin capacitance before and after
    * - L8
-     - The tree builder hung one lane 2 register on an inner buffer of the lane's tree, 0.22 ns ahead of the rest of the lane. The leaf step skips a leaf with a late sink below it, so the spread stayed at 0.667 ns on global routes (trial x2).
+     - The tree builder hung one lane 2 register on an inner buffer of the lane's tree, 0.22 ns ahead of the rest of the lane. The leaf step skips a leaf with a late sink below it, so the spread stayed at 0.667 ns on global routes (trials x2 and p22b), and the register was route-22's earliest sink at sign-off.
      - minor
-     - Open. A delay buffer at such an early sink's own clock pin brought the spread to 0.444 ns on global routes (trial x2), but was taken out with L7 after route-21. The own clock-tree check still finds the register as the earliest sink of trial x1 (1.988 ns, skew 0.487 ns, within the limit).
-     - runs/moves-20.rst (trials x1 and x2, route-21)
+     - A leaf with a late sink below it gives its early sinks a delay buffer at their own clock pins. With the port buffers of L7, trial v1 had 0.404 ns of spread on global routes, and route-24's ECO stage ended at 0.466 ns.
+     - trials p22b and v1, run route-24; own clock-tree check on runs route-25 and route-26
+   * - L9
+     - Release 1.1 held no spare cells, so a functional change after the base layers are committed could not be made in metal only.
+     - serious
+     - 30 clusters of spare cells (900 cells, 11,431 um2), each sized for one late change, placed by region in proportion to the cells after global placement, inputs tied and outputs open, kept through repair and the ECO stage (flow notes, Spare cells).
+     - trial spares-1; ``make spare-report`` and the sign-off command on run route-26
+   * - L10
+     - The ECO stage took up and routed every wire again, because the detailed router stopped on reading back a wire that it had not changed (DRT-1010, eco-1). The cause is the router's reader, which takes a stored path that turns onto a pin as one diagonal segment. Route-22 held no such path, route-24 held 59, all short nets that end on a pin.
+     - serious
+     - The ECO stage routes only the nets that it changed and falls back to the full route when the router stops, as on route-24. A change in metal only uses ``make metal-eco``, which holds every other net as special wires, so the router neither reads nor moves them (flow notes, Metal-only ECO).
+     - runs eco-2 and route-24; the metal-only trial on run route-26 (frozen check with ``base_layers``)
+   * - L11
+     - The long-net step stopped with EST-0104 when a size came ahead of the first buffer insertion, which route-22 escaped only because its first net took a buffer.
+     - minor
+     - Buffers go in ahead of sizes, and a placement estimate clears the sizes before the routed one.
+     - trial spares-1, runs route-24 to route-26
+   * - L12
+     - The long-net step's 2.0 ns window left out ``u_lane0.read_sum[31]``, whose slack fell into it only when the hold repair that followed put a 0.63 ns delay cell ahead of its buffer, and it became route-22's largest table move (-0.294 ns).
+     - minor
+     - The window is 2.06 ns, from the moves of route-20 and route-22 (flow notes, Long nets), and the step runs again after the hold repair.
+     - table move of the worst hundred (``own-flow-results``) on runs route-25 and route-26
+   * - L13
+     - The tied clock pins of the spare flops stopped the placement stage's own check of unclocked registers, and the floorplan and scan-shift checks counted the spare flops as scan flops off every chain.
+     - minor
+     - The placement check leaves out pins held constant, as the sign-off command does, and the scan checks pass over spare flops by name.
+     - trial spares-1; CI's floorplan check and its bad case, and the own scan shift on run route-26
+   * - L14
+     - Two long nets of the row buffer left the global routing within their limits and extracted over them after the detailed route: an ``sg13g2_buf_1`` drove 400 fF against 300 fF, and its loads saw 2.549 ns of slew against 2.507 ns. Both nets had slack enough to stay outside the long-net window (route-25).
+     - serious
+     - The ECO stage repairs slew and capacitance on its extraction with the flow's margins before it repairs timing.
+     - trial e25 and the sign-off command's electrical check on run route-26
 
 Workload power
 --------------

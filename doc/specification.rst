@@ -409,7 +409,7 @@ The flow estimates every net from one resistance and one capacitance per micron 
 
 The table in use was fitted on route-18 and scaled by 0.93, the factor that centred route-18's slack move of the worst hundred setup endpoints (-0.242 to +0.266 ns on route-18's wires, against -0.056 to +0.387 ns unscaled). That move was set by long, lightly coupled port nets with small drivers behind ``readout_tready``, which the table overestimated. Judged on route-20, built with it, the table moved that run's worst hundred by -0.414 to +0.223 ns, with 82.6% of nets within 10%. The worst hundred of route-17, route-18 and route-20 moved over spans of 0.65, 0.43 and 0.64 ns, and on route-20 five long nets with drivers of drive 1 and 2 carried -0.27 ns of the worst path's -0.41 ns (runs/moves-20.rst). No scale holds such spans within 0.3 ns.
 
-The flow now sizes the drivers of long nets on paths near critical, so that a 35% error in a net's capacitance moves a path by at most 0.02 ns (*Implementation flow*, Long nets). Release 1.1's run route-22, route-20's layout with that step, moves the worst hundred by -0.285 to +0.050 ns with the same table, a span of 0.34 ns, and no path of the hundred has a cell of drive 1 on a net over 300 um. The unscaled fit did better on route-22's wires (-0.184 to +0.074 ns, 84.4% of nets within 10%, measured on trial x1, which route-22 repeats), but a run built with it, route-23, moved its own worst hundred by -0.335 to +0.391 ns, so the scaled table stays.
+The flow now sizes the drivers of long nets on paths near critical, so that a 35% error in a net's capacitance moves a path by at most 0.02 ns (*Implementation flow*, Long nets). Release 1.1's run route-22, route-20's layout with that step, moves the worst hundred by -0.285 to +0.050 ns with the same table, a span of 0.34 ns, and no path of the hundred has a cell of drive 1 on a net over 300 um. The unscaled fit did better on route-22's wires (-0.184 to +0.074 ns, 84.4% of nets within 10%, measured on trial x1, which route-22 repeats), but a run built with it, route-23, moved its own worst hundred by -0.335 to +0.391 ns, so the scaled table stays. Release 1.2's run route-26, with the window at 2.06 ns and a second pass of the step after the hold repair, moves its worst hundred by -0.220 to +0.026 ns, with 82.5% of nets within 10%.
 
 No table of one value per layer reaches the nine in ten nets that the flow results ask for. The extracted capacitance per micron of segments over 20 um on one layer spreads from 98 to 214 aF on Metal4 (10th to 90th percentile, route-7), with the neighbouring wires, and a search over the four layers' values found none above 84.8% on route-7.
 

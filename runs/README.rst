@@ -435,6 +435,86 @@ route.
      - 
      - 
      - 
+   * - `eco-2 <eco-2.rst>`_
+     - bb735c1
+     - metal-only ECO route of changed nets on copies of route-22's routed databases, 4 threads; no other wire changed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `spares-1 <spares-1.rst>`_
+     - bb735c1
+     - route-22's global placement with 30 spare clusters, to global routing, 4 threads; every spare kept
+     - +0.19
+     - 0
+     - +0.02
+     - 0
+     - 
+     - 
+     - 
+   * - `p22b <route-25.rst>`_
+     - bb735c1
+     - route-22's global placement with the port buffers on their pins alone, to global routing, 4 threads
+     - +0.388
+     - 0
+     - +0.100
+     - 0
+     - 
+     - 0.730
+     - 
+   * - `v1 <route-25.rst>`_
+     - 2e47b06
+     - route-22's global placement with spares, port buffers, the pin step and a 2.72 ns long-net window, to global routing, 6 threads
+     - +0.411
+     - 0
+     - +0.096
+     - 0
+     - 
+     - 0.759
+     - 
+   * - `v2 <route-25.rst>`_
+     - 4ab89d2
+     - v1's clock tree with the 2.06 ns long-net window, to global routing, 6 threads
+     - +0.410
+     - 0
+     - +0.096
+     - 0
+     - 
+     - 0.745
+     - 
+   * - `route-24 <route-24.rst>`_
+     - 2e47b06
+     - make signoff from a clean checkout with spares, port buffers and the 2.72 ns window (SIGNOFF PASS, 47.4 mW); cell area over release 1.1's goal
+     - +0.487
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 0.762
+     - 56.7%
+   * - `route-25 <route-25.rst>`_
+     - 4ab89d2
+     - make signoff from a clean checkout with the 2.06 ns window; electrical failed on two long nets of the row buffer
+     - +0.482
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 0.747
+     - 56.3%
+   * - `route-26 <route-26.rst>`_
+     - e68fa95
+     - release 1.2, make signoff from a clean checkout with the ECO stage's design-rule repair (SIGNOFF PASS, also --release, 47.3 mW); own skew 0.421 ns, table timing met, table share missed
+     - +0.483
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 0.747
+     - 56.3%
 
 The runs in short:
 
@@ -539,3 +619,22 @@ The runs in short:
 - route-23 is ``make signoff`` from a clean checkout of 273a4a3, the long-net step with route-18's fit unscaled. The
   sign-off checks that ran passed, but the table moved its worst hundred by -0.335 to +0.391 ns, and the scaled table
   came back.
+- eco-2 routes only the nets of a change in metal only on copies of route-22's routed databases. eco-1's DRT-1010
+  comes from the router's reader, which takes a stored path that turns into a point with an extension as one
+  diagonal segment, and route-22 stores no such path. ``make metal-eco`` holds every other net as special wires while
+  it routes. One moved input routed in 12 s and twenty in 49 s of detailed routing, and no other wire changed.
+- spares-1 adds the 30 spare clusters to route-22's global placement and runs to global routing: every spare kept
+  through repair, the clock tree and global routing. It found EST-0104 in the long-net step when a size came ahead
+  of the first buffer insertion.
+- p22b, v1 and v2 judge this release's changes at global routing on route-22's placement (runs/route-25.rst): the
+  port buffers alone (p22b), all changes with a 2.72 ns long-net window (v1) and with 2.06 ns (v2).
+- route-24 is ``make signoff`` of 2e47b06 with spares, port buffers and the 2.72 ns window. It passed the sign-off
+  command, but its cells took 0.7617 mm2 against release 1.1's goal of 0.7510 mm2. Its ECO stage met the router's
+  misread wires (DRT-1010) on 59 short nets ending on pins and routed everything again.
+- route-25 is the same with the 2.06 ns window. The table's move fell to -0.220 to +0.026 ns, but the electrical check
+  failed on two long nets of the row buffer, which the ECO stage now repairs on its extraction.
+- route-26 is release 1.2: ``make signoff`` from a clean checkout of e68fa95, route-25 with the ECO stage's repair of
+  slew and capacitance on its extraction. The sign-off command passes every check, and ``signoff run --release``
+  too, with 47.3 mW and 0.747 mm2 of cells, the own clock check reads 2.451 ns and 0.421 ns, and the table moves the
+  worst hundred by -0.220 to +0.026 ns. Only the table's share of nets within 10% misses (82.5%). A spare buffer put
+  into a net by ``make metal-eco`` on its final database passed the frozen check with ``base_layers`` kept.

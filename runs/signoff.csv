@@ -1,17 +1,17 @@
 name,figure,value
 spectrum_accumulator,bench_short_shot_cycles,4
 spectrum_accumulator,bench_shot_cycles,64
-spectrum_accumulator,cell_area_um2,727529
+spectrum_accumulator,cell_area_um2,746981
 spectrum_accumulator,core_area_um2,4.19467e+06
 spectrum_accumulator,die_area_um2,4.28407e+06
 spectrum_accumulator,excepted_endpoints,3294
 spectrum_accumulator,exceptions,14
-spectrum_accumulator,hold_slack_ns,0.061418
+spectrum_accumulator,hold_slack_ns,0.05575
 spectrum_accumulator,max_delays_ns,49.708
 spectrum_accumulator,multicycles,3
 spectrum_accumulator,period_ns,9.708
-spectrum_accumulator,power_mw,47.1727
-spectrum_accumulator,setup_slack_ns,0.300321
+spectrum_accumulator,power_mw,47.2952
+spectrum_accumulator,setup_slack_ns,0.483368
 spectrum_accumulator,synth_cells,40468
 spectrum_accumulator,timed_endpoints,34810
-spectrum_accumulator,wire_length_um,2.5054e+06
+spectrum_accumulator,wire_length_um,2.5331e+06
