@@ -197,4 +197,20 @@ set violations [drt::detailed_route_num_drvs]
 set antennas [check_antennas -report_file $reports/eco_route_antennas.rpt]
 puts [format "eco route: %d routing violations, %d antenna violations, %.1f s in all" \
   $violations $antennas [expr {([clock milliseconds] - $start) / 1000.0}]]
+
+# A violation against a held net, where a new wire meets a held one at a spare's pin,
+# names that net in a list, so that the next pass can route it again too.
+set release [dict create]
+if {$violations} {
+  set handle [open $reports/eco_route_drc.rpt]
+  foreach line [split [read $handle] \n] {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      if {![dict exists $changed $name] && [$block findNet $name] ne "NULL"} { dict set release $name 1 }
+    }
+  }
+  close $handle
+}
+set handle [open $reports/eco_route_release.txt w]
+puts -nonewline $handle [join [dict keys $release] \n]
+close $handle
 if {$violations || $antennas} { error "eco route is not clean: see $reports" }

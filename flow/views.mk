@@ -2,6 +2,8 @@
 # Built from the final database and GDS of $(WORK) into $(VIEWS_OUT), and each read back by
 # the tool that chip integration uses. Every timing session loads one corner alone.
 VIEWS_OUT ?= build/views
+VIEWS_ODB ?= $(FINAL)
+VIEWS_SOURCE_GDS ?= $(GDS)
 VIEWS_THREADS ?= 4
 VIEWS_TOLERANCE ?= 0.020
 VIEWS_SDC_TOLERANCE ?= 0.001
@@ -50,24 +52,24 @@ VIEWS_PORT_SLACKS = $(VIEWS_OUT)/port_slacks.tsv
 
 views: $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_POWERED_NETLIST) $(VIEWS_SPEFS) $(VIEWS_SDCS) \
   $(VIEWS_LIBERTY) $(VIEWS_READ_BACK) $(VIEWS_PORT_SLACKS)
-	@echo "views of $(FINAL) in $(VIEWS_OUT)"
+	@echo "views of $(VIEWS_ODB) in $(VIEWS_OUT)"
 
-$(VIEWS_OUT)/.tech: $(FINAL)
+$(VIEWS_OUT)/.tech: $(VIEWS_ODB)
 	@mkdir -p $(VIEWS_LOGS)
 	@test -s $(TECH_DIR)/tech.mk || { echo "$(TECH_DIR)/tech.mk is missing"; exit 1; }
 	@touch $@
 
 # GDS
-$(VIEWS_GDS): $(GDS) $(VIEWS_OUT)/.tech flow/views/check_gds.py
-	cp $(GDS) $@
+$(VIEWS_GDS): $(VIEWS_SOURCE_GDS) $(VIEWS_OUT)/.tech flow/views/check_gds.py
+	cp $(VIEWS_SOURCE_GDS) $@
 	$(call views_run,$(VIEWS_LOGS)/gds.log,$(VIEWS_PYTHON) flow/views/check_gds.py --gds $@ \
 	  --top $(VIEWS_DESIGN) --macro-gds $(call views_tech,MACRO_GDS))
 	@tail -n 1 $(VIEWS_LOGS)/gds.log
 
 # ABSTRACT AND NETLISTS
-$(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_POWERED_NETLIST) &: $(FINAL) $(VIEWS_OUT)/.tech flow/views/abstract.tcl \
+$(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_POWERED_NETLIST) &: $(VIEWS_ODB) $(VIEWS_OUT)/.tech flow/views/abstract.tcl \
     flow/views/check_lef.tcl
-	$(call views_run,$(VIEWS_LOGS)/abstract.log,ODB=$(FINAL) LEF=$(VIEWS_LEF) NETLIST=$(VIEWS_NETLIST) \
+	$(call views_run,$(VIEWS_LOGS)/abstract.log,ODB=$(VIEWS_ODB) LEF=$(VIEWS_LEF) NETLIST=$(VIEWS_NETLIST) \
 	  POWERED_NETLIST=$(VIEWS_POWERED_NETLIST) PINS=$(VIEWS_LOGS)/pins.tsv $(VIEWS_OPENROAD) flow/views/abstract.tcl)
 	$(call views_run,$(VIEWS_LOGS)/lef.log,KIT_LEFS="$(VIEWS_KIT_LEFS)" LEF=$(VIEWS_LEF) PINS=$(VIEWS_LOGS)/pins.tsv \
 	  DESIGN=$(VIEWS_DESIGN) SITE=CoreSite SIGNAL_LAYERS="Metal1 Metal2 Metal3 Metal4 Metal5" SUPPLY_LAYER=TopMetal1 \
@@ -77,17 +79,17 @@ $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_POWERED_NETLIST) &: $(FINAL) $(VIEWS_OUT)/
 	@tail -n 1 $(VIEWS_LOGS)/lef.log
 
 # PARASITICS
-$(VIEWS_OUT)/$(VIEWS_DESIGN).%.spef: $(FINAL) $(VIEWS_OUT)/.tech flow/views/extract.tcl
+$(VIEWS_OUT)/$(VIEWS_DESIGN).%.spef: $(VIEWS_ODB) $(VIEWS_OUT)/.tech flow/views/extract.tcl
 	@test -n "$(views_capacitance_$*)" || { echo "no corner $*"; exit 1; }
-	$(call views_run,$(VIEWS_LOGS)/$*.extract.log,ODB=$(FINAL) RCX_RULES=$(VIEWS_RCX_RULES) \
+	$(call views_run,$(VIEWS_LOGS)/$*.extract.log,ODB=$(VIEWS_ODB) RCX_RULES=$(VIEWS_RCX_RULES) \
 	  CAPACITANCE_SCALE=$(views_capacitance_$*) SPEF=$@ $(VIEWS_OPENROAD) flow/views/extract.tcl)
 
 # CONSTRAINTS
 # One for each mode and corner (the stem is MODE.CORNER). The port slacks under the
 # signed-off constraints are kept for the read-back below.
-$(VIEWS_OUT)/$(VIEWS_DESIGN).%.sdc $(VIEWS_LOGS)/%.original.tsv: $(FINAL) $(VIEWS_SPEFS) constraints/common.sdc \
+$(VIEWS_OUT)/$(VIEWS_DESIGN).%.sdc $(VIEWS_LOGS)/%.original.tsv: $(VIEWS_ODB) $(VIEWS_SPEFS) constraints/common.sdc \
     $(addprefix constraints/,$(VIEWS_MODES:=.sdc)) flow/views/sdc.tcl flow/views/timing.tcl
-	$(call views_run,$(VIEWS_LOGS)/$*.sdc.log,LIBS="$(call views_libs,$(word 2,$(subst ., ,$*)))" ODB=$(FINAL) \
+	$(call views_run,$(VIEWS_LOGS)/$*.sdc.log,LIBS="$(call views_libs,$(word 2,$(subst ., ,$*)))" ODB=$(VIEWS_ODB) \
 	  SPEF=$(VIEWS_OUT)/$(VIEWS_DESIGN).$(word 2,$(subst ., ,$*)).spef CONSTRAINTS=constraints/$(word 1,$(subst ., ,$*)).sdc \
 	  DESIGN=$(VIEWS_DESIGN) MODE=$(word 1,$(subst ., ,$*)) CORNER=$(word 2,$(subst ., ,$*)) \
 	  SDC=$(VIEWS_OUT)/$(VIEWS_DESIGN).$*.sdc ORIGINAL_SLACKS=$(VIEWS_LOGS)/$*.original.tsv \
@@ -106,10 +108,10 @@ $(VIEWS_LOGS)/%.standalone.tsv: $(VIEWS_OUT)/$(VIEWS_DESIGN).%.sdc $(VIEWS_LOGS)
 # TIMING MODELS
 # Each corner in a session of its own, in the functional mode. The model is then read back
 # by OpenSTA and Yosys.
-$(VIEWS_OUT)/$(VIEWS_DESIGN).%.lib: $(FINAL) $(VIEWS_OUT)/$(VIEWS_DESIGN).%.spef $(VIEWS_OUT)/$(VIEWS_DESIGN).func.%.sdc \
+$(VIEWS_OUT)/$(VIEWS_DESIGN).%.lib: $(VIEWS_ODB) $(VIEWS_OUT)/$(VIEWS_DESIGN).%.spef $(VIEWS_OUT)/$(VIEWS_DESIGN).func.%.sdc \
     $(VIEWS_NETLIST) flow/views/timing_model.tcl flow/views/finish_model.tcl flow/views/timing.tcl \
     flow/views/check_liberty.tcl flow/views/check_liberty_yosys.tcl
-	$(call views_run,$(VIEWS_LOGS)/$*.model.log,LIBS="$(call views_libs,$*)" ODB=$(FINAL) \
+	$(call views_run,$(VIEWS_LOGS)/$*.model.log,LIBS="$(call views_libs,$*)" ODB=$(VIEWS_ODB) \
 	  SPEF=$(VIEWS_OUT)/$(VIEWS_DESIGN).$*.spef SDC=$(VIEWS_OUT)/$(VIEWS_DESIGN).func.$*.sdc \
 	  LIBRARY=$(VIEWS_DESIGN)_$* DESIGN=$(VIEWS_DESIGN) PLAIN_MODEL=$(VIEWS_LOGS)/$*.plain.lib \
 	  CHECKS=$(VIEWS_LOGS)/$*.checks.tsv $(VIEWS_OPENROAD) flow/views/timing_model.tcl)

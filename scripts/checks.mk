@@ -14,11 +14,19 @@ OWN_OPENROAD = openroad -threads 2 -no_init -no_splash -exit
 OWN_SRAM_MODELS = $(foreach macro,$(MACROS) RM_IHPSG13_1P_core_behavioral_bm_bist,\
   $(OWN_KIT)/libs.ref/sg13g2_sram/verilog/$(macro).v)
 
-.PHONY: own-checks own-bad own-scan-shift own-scan-shift-bad own-four-state own-four-state-bad \
+.PHONY: own-checks own-checks-eco own-bad own-scan-shift own-scan-shift-bad own-four-state own-four-state-bad \
   own-clock-tree own-clock-tree-bad own-no-topmetal2 own-no-topmetal2-bad own-current-density own-current-density-bad \
   own-flow-results own-flow-results-bad layer-rc margins path-moves
 
 own-checks: own-scan-shift own-four-state own-clock-tree own-no-topmetal2 own-current-density own-flow-results
+
+# The same checks on the layout of a change made in metal only, with its RTL copy. The flow
+# results belong to the run that built the base, which such a change does not repeat.
+own-checks-eco:
+	$(MAKE) --no-print-directory -k OWN_BUILD=build/own_$(ECO_NAME) SCAN_ODB=$(ECO_FINAL) \
+	  SCAN_ADDED=$(ECO_METAL)/scan_added.txt FOUR_STATE_DESIGN=$(ECO_SOURCE)/design.json \
+	  FINAL_GDS=$(ECO_GDS) CURRENT_ODB=$(ECO_FINAL) CLOCK_ODB=$(ECO_FINAL) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+	  own-scan-shift own-four-state own-clock-tree own-no-topmetal2 own-current-density
 own-bad: own-scan-shift-bad own-four-state-bad own-clock-tree-bad own-no-topmetal2-bad own-current-density-bad \
   own-flow-results-bad
 
@@ -43,7 +51,8 @@ endef
 SCAN_ODB ?= $(PLACED)
 SCAN_NETLIST ?= $(OWN_BUILD)/scan_shift/$(notdir $(basename $(SCAN_ODB))).v
 SCAN_REPORT ?= $(OWN_LOGS)/3_3_place_gp.log
-OWN_SCAN_SHIFT = python3 scripts/own_scan_shift.py --scan-log $(SCAN_REPORT) \
+SCAN_ADDED ?=
+OWN_SCAN_SHIFT = python3 scripts/own_scan_shift.py --scan-log $(SCAN_REPORT) $(if $(SCAN_ADDED),--added $(SCAN_ADDED)) \
   --liberty $(OWN_KIT)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib --sram-models $(OWN_SRAM_MODELS)
 
 $(OWN_BUILD)/scan_shift/$(notdir $(basename $(SCAN_ODB))).v: $(SCAN_ODB)
@@ -61,7 +70,8 @@ own-scan-shift-bad: $(SCAN_ODB)
 	  $(OWN_SCAN_SHIFT) --netlist $(OWN_BUILD)/scan_shift_bad/netlist.v --out $(OWN_BUILD)/scan_shift_bad)
 
 # FOUR-STATE RESET
-OWN_FOUR_STATE = python3 scripts/own_four_state.py --sram-models $(OWN_SRAM_MODELS) \
+FOUR_STATE_DESIGN ?= design.json
+OWN_FOUR_STATE = python3 scripts/own_four_state.py --design $(FOUR_STATE_DESIGN) --sram-models $(OWN_SRAM_MODELS) \
   --cell-models $(OWN_KIT)/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v $(OWN_KIT)/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
 own-four-state:

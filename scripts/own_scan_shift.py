@@ -139,6 +139,7 @@ def main():
     parser.add_argument("--liberty", type=Path, required=True)
     parser.add_argument("--sram-models", type=Path, nargs="+", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--added", type=Path, help="chain of each spare flop that a metal-only change put on a chain, one a line")
     args = parser.parse_args()
 
     for tool in ("yosys", "iverilog", "vvp"):
@@ -151,6 +152,14 @@ def main():
 
     lengths = chain_lengths(args.scan_log)
     flops = scan_flop_count(args.netlist)
+    if args.added is not None:
+        if not args.added.is_file():
+            fail(f"{args.added} does not exist")
+        for line in args.added.read_text().split():
+            if not line.isdigit() or int(line) >= CHAINS:
+                fail(f"{args.added} names no chain: {line}")
+            lengths[int(line)] += 1
+            flops += 1
     if flops != sum(lengths):
         fail(f"the netlist has {flops} scan flops, the chains {sum(lengths)}")
 

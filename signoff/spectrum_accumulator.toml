@@ -1,4 +1,4 @@
-include = "signoff/spectrum_accumulator.limits.toml"
+include = ["signoff/spectrum_accumulator.limits.toml", "signoff/spectrum_accumulator.common.toml"]
 design = "design.json"
 
 [vars]
@@ -8,60 +8,3 @@ results = "build/flow/results/ihp-sg13g2/spectrum_accumulator/base"
 synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
-
-[[macro]]
-name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in at the floorplan and the chains are stitched after global placement"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "presetn"]
-modes = ["func"]
-reason = "both resets are asserted asynchronously and released through two-stage reset synchronizers"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "every APB access is a whole 32-bit word, so the two byte-address bits are not decoded, and no register is wider than the 26 bits of BIN_ORIGIN"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_interface.request", "u_register_file.acknowledge"]
-reason = "request and acknowledge of the four-phase APB handshake, each through a two-stage synchronizer in the receiving domain"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_interface.request_addr", "u_apb_interface.request_wdata", "u_apb_interface.request_write"]
-reason = "address, write data and direction are held in the pclk domain from before request rises until acknowledge falls, and the clk domain uses them only while its synchronized request is high"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_register_file.response_rdata", "u_register_file.response_error"]
-reason = "read data and the error flag are held in the clk domain while acknowledge is high, and the pclk domain captures them only when its synchronized acknowledge is high"
-
-# WORKLOAD POWER
-# Typical corner, with the activity of the bench's workload run.
-[[goal]]
-figure = "power_mw"
-max = 55.0
-
-[[extra_bench]]
-top = "accumulator_lane_tb"
-files = ["tb/accumulator_lane_tb.sv"]
-plusargs = ["+test=directed", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
