@@ -69,6 +69,33 @@ namespace eval ::dropped_flag {
     return $net
   }
 
+  # A spare gate near a cell, with its inputs on the nets given and its output on a new net.
+  proc gate {master near inputs output name} {
+    set inst [spare $master $near [dict keys $inputs]]
+    dict for {pin net} $inputs { [pin_of $inst $pin] connect $net }
+    return [output $inst $output $name]
+  }
+
+  # The net on a pin of the cells matching a pattern nearest to a point, among nets with
+  # room for another load under the kit's fanout limit of 8. Spares are left out.
+  proc nearest_net {pattern pin x y} {
+    set found NULL
+    set best 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match $pattern [$inst getName]] || [string match spare_* [$inst getName]]} continue
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [loads [$iterm getNet]] >= 8} continue
+      lassign [spares::centre $inst] inst_x inst_y
+      set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+      if {$found eq "NULL" || $distance < $best} {
+        set found [$iterm getNet]
+        set best $distance
+      }
+    }
+    if {$found eq "NULL"} { error "no $pin net of $pattern has room for another load" }
+    return $found
+  }
+
   proc sinks_of {net} {
     set flops {}
     foreach iterm [$net getITerms] {
@@ -124,7 +151,7 @@ dropped_flag::base_net _15247_ sg13g2_inv_1 {A request_wdata[2]}
 dropped_flag::base_net _15287_ sg13g2_inv_1 {A _15285_}
 set counter_clear [dropped_flag::base_net _15288_ sg13g2_nor2_1 {A _15247_ B _15287_}]
 set status_select [dropped_flag::base_net _32849_ sg13g2_inv_1 {A _32847_}]
-set status_bit5 [dropped_flag::base_net {response_rdata[5]} sg13g2_sdfrbpq_1 {D _02461_}]
+dropped_flag::base_net {response_rdata[5]} sg13g2_sdfrbpq_1 {D _02461_}
 set status_next [dropped_flag::base_net _02461_ sg13g2_a22oi_1 {B1 _32820_ B2 _32831_ A1 _16499_ A2 net13237}]
 set status_terms [dropped_flag::net _32831_]
 set id_read_n [dropped_flag::base_net _16452_ sg13g2_nand2_1 {A _16448_ B _16451_}]
@@ -143,76 +170,32 @@ lassign [spares::centre $flag] flag_x flag_y
 set leaf [spares::nearest_leaf clk $flag_x $flag_y]
 [dropped_flag::pin_of $flag CLK] connect $leaf
 
-# The counters' asynchronous reset, from their nearest flop on a buffer with room.
-set reset NULL
-set best 0
-foreach inst [$block getInsts] {
-  if {![string match {u_register_file.counters*} [$inst getName]]} continue
-  set net [[dropped_flag::pin_of $inst RESET_B] getNet]
-  if {[dropped_flag::loads $net] >= 8} continue
-  lassign [spares::centre $inst] x y
-  set distance [expr {abs($x - $flag_x) + abs($y - $flag_y)}]
-  if {$reset eq "NULL" || $distance < $best} {
-    set reset $net
-    set best $distance
-  }
-}
-if {$reset eq "NULL"} { error "no counter reset net has room for another load" }
+# The counters' asynchronous reset.
+set reset [dropped_flag::nearest_net {u_register_file.counters*} RESET_B $flag_x $flag_y]
 [dropped_flag::pin_of $flag RESET_B] connect $reset
 
 # FLAG NEXT STATE
 # next = !counter_clear & (dropped | any event but the accepted shot)
-set nor_range [dropped_flag::spare sg13g2_nor2_1 $flag {A B}]
-[dropped_flag::pin_of $nor_range A] connect $event_range
-[dropped_flag::pin_of $nor_range B] connect $event_full
-set quiet_range [dropped_flag::output $nor_range Y eco_dropped_quiet_range]
-
-set nor_held [dropped_flag::spare sg13g2_nor2_1 $flag {A B}]
-[dropped_flag::pin_of $nor_held A] connect $event_flushed
-[dropped_flag::pin_of $nor_held B] connect $flag_q
-set quiet_held [dropped_flag::output $nor_held Y eco_dropped_quiet_held]
-
-set nand_quiet [dropped_flag::spare sg13g2_nand2_1 $flag {A B}]
-[dropped_flag::pin_of $nand_quiet A] connect $quiet_range
-[dropped_flag::pin_of $nand_quiet B] connect $events_other
-set events_seen [dropped_flag::output $nand_quiet Y eco_dropped_events_seen]
-
-set inv_held [dropped_flag::spare sg13g2_inv_1 $flag {A}]
-[dropped_flag::pin_of $inv_held A] connect $quiet_held
-set held [dropped_flag::output $inv_held Y eco_dropped_held]
-
-set nor_idle [dropped_flag::spare sg13g2_nor2_1 $flag {A B}]
-[dropped_flag::pin_of $nor_idle A] connect $events_seen
-[dropped_flag::pin_of $nor_idle B] connect $held
-set idle [dropped_flag::output $nor_idle Y eco_dropped_idle]
-
-set nor_next [dropped_flag::spare sg13g2_nor2_1 $flag {A B}]
-[dropped_flag::pin_of $nor_next A] connect $counter_clear
-[dropped_flag::pin_of $nor_next B] connect $idle
-set next [dropped_flag::output $nor_next Y eco_dropped_next]
+set quiet_range [dropped_flag::gate sg13g2_nor2_1 $flag [dict create A $event_range B $event_full] Y eco_dropped_quiet_range]
+set quiet_held [dropped_flag::gate sg13g2_nor2_1 $flag [dict create A $event_flushed B $flag_q] Y eco_dropped_quiet_held]
+set events_seen [dropped_flag::gate sg13g2_nand2_1 $flag [dict create A $quiet_range B $events_other] Y eco_dropped_events_seen]
+set held [dropped_flag::gate sg13g2_inv_1 $flag [dict create A $quiet_held] Y eco_dropped_held]
+set idle [dropped_flag::gate sg13g2_nor2_1 $flag [dict create A $events_seen B $held] Y eco_dropped_idle]
+set next [dropped_flag::gate sg13g2_nor2_1 $flag [dict create A $counter_clear B $idle] Y eco_dropped_next]
 [dropped_flag::pin_of $flag D] connect $next
 
 # STATUS BIT 5
 # The read gate is an a22oi whose B side is strobe and no selected term of bit 5.
 # NAND(select, dropped) joins those terms, by an a21o whose B1 stays tied low.
-set nand_status [dropped_flag::spare sg13g2_nand2_1 $read_gate {A B}]
-[dropped_flag::pin_of $nand_status A] connect $status_select
-[dropped_flag::pin_of $nand_status B] connect $flag_q
-set status_term [dropped_flag::output $nand_status Y eco_status_dropped_n]
-
-set and_status [dropped_flag::spare sg13g2_a21o_1 $read_gate {A1 A2}]
-[dropped_flag::pin_of $and_status A1] connect $status_terms
-[dropped_flag::pin_of $and_status A2] connect $status_term
-set status_terms_new [dropped_flag::output $and_status X eco_status_bit5_terms]
+set status_term [dropped_flag::gate sg13g2_nand2_1 $read_gate [dict create A $status_select B $flag_q] Y eco_status_dropped_n]
+set status_terms_new [dropped_flag::gate sg13g2_a21o_1 $read_gate [dict create A1 $status_terms A2 $status_term] X \
+  eco_status_bit5_terms]
 dropped_flag::move [dropped_flag::pin_of $read_gate B2] $status_terms_new
 
 # ID REVISION
 # ID bit 0 now reads 1, so the ID read joins the LINK_STATUS read on bit 0.
 set id_gate [[dropped_flag::driver $id_bit0] getInst]
-set and_id [dropped_flag::spare sg13g2_a21o_1 $id_gate {A1 A2}]
-[dropped_flag::pin_of $and_id A1] connect $link_status_read_n
-[dropped_flag::pin_of $and_id A2] connect $id_read_n
-set id_terms [dropped_flag::output $and_id X eco_id_bit0_terms]
+set id_terms [dropped_flag::gate sg13g2_a21o_1 $id_gate [dict create A1 $link_status_read_n A2 $id_read_n] X eco_id_bit0_terms]
 dropped_flag::move [dropped_flag::pin_of $id_gate A2] $id_terms
 
 # SCAN
@@ -230,22 +213,7 @@ set scan_data [dropped_flag::pin_of $next_flop SCD]
 [dropped_flag::pin_of $flag SCD] connect [$scan_data getNet]
 dropped_flag::move $scan_data $flag_q
 
-# The nearest scan enable net with room, from any scan flop.
-set scan_enable NULL
-set best 0
-foreach inst [$block getInsts] {
-  set pin [$inst findITerm SCE]
-  if {$pin eq "NULL" || [string match spare_* [$inst getName]]} continue
-  set net [$pin getNet]
-  if {$net eq "NULL" || [dropped_flag::loads $net] >= 8} continue
-  lassign [spares::centre $inst] x y
-  set distance [expr {abs($x - $flag_x) + abs($y - $flag_y)}]
-  if {$scan_enable eq "NULL" || $distance < $best} {
-    set scan_enable $net
-    set best $distance
-  }
-}
-if {$scan_enable eq "NULL"} { error "no scan enable net has room for another load" }
+set scan_enable [dropped_flag::nearest_net * SCE $flag_x $flag_y]
 [dropped_flag::pin_of $flag SCE] connect $scan_enable
 
 puts "dropped flag: [$flag getName] on [$leaf getName], reset [$reset getName], scan enable [$scan_enable getName], scan chain $chain ahead of [$next_flop getName]"
