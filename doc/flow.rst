@@ -66,6 +66,10 @@ Every stage is a make target. ``WORK`` names the work folder (``build/flow``), `
      - the database of that stage, with every stage before it (``route`` is the ECO stage's database)
    * - ``metal-eco``
      - a change in metal only on a finished database, in ``$(WORK)/metal_eco`` (Metal-only ECO)
+   * - ``eco-source``, ``eco-synth``, ``eco-route``, ``eco-final``, ``eco-gds``
+     - release 1.3 in ``build/eco/dropped_flag``: the patched copy of the RTL and testbench, its synthesis, the change in metal on the final database, and the finished database and GDS (Release 1.3)
+   * - ``signoff-eco``
+     - the sign-off command with release 1.3's own configuration, the own checks and the views, on its layout
    * - ``place-report``
      - timing of the placed design against the placement margin
    * - ``spare-report``
@@ -81,7 +85,7 @@ Every stage is a make target. ``WORK`` names the work folder (``build/flow``), `
    * - ``synth-units``
      - cells by module, from a synthesis that keeps the hierarchy
    * - ``signoff``
-     - every stage to the GDS, then the sign-off command and the own checks
+     - every stage to the GDS, then the sign-off command, the own checks and the views, first on the base and then on release 1.3
    * - ``layer-rc``
      - a new layer table from a routed run (below)
    * - ``margins``
@@ -348,7 +352,21 @@ Every access point of the base database is cleared before the route. With them i
 
 The cause of eco-1's DRT-1010 lies in the router, not in the pins. Every port shape of route-22 is centred on the 0.48 um by 0.42 um track grid, and the wire in eco-1's error ended on the last Metal3 track inside its port (1639.68 um). The error paired the port end of a Metal3 run with the far end of a one-track jog, which is what the decoder makes of one path that turns into a point with an extension. No wire of route-22's routed databases turns inside a path, and a plain incremental detailed route of route-22 did not stop. Written as one path with the same shapes, ``readout_tdata[49]`` stops it with the same error. The router does write such paths itself on short nets that end on a pin: route-24's database held 59 (ECO stage above), among them ``readout_tdata[4]`` from its port buffer beside the pin. A plain incremental route therefore cannot serve a metal-only change, and the held route is the only one that does.
 
-On route-22's final database one moved input took 12 s of detailed routing and twenty took 49 s on 4 threads, against 378 s and 266 s for the plain incremental route, and no other wire changed (eco-2). The sign-off command's frozen check with the base database as ``start`` and ``keep = ["base_layers"]`` passed on both, with ``nets_rerouted`` equal to the nets routed. ``make metal-eco`` stops at the routed database. To finish it, it must go on as ``6_1_fill.odb`` of a flow variant of its own to the final report and the GDS, and its own sign-off configuration takes that ``[frozen]`` table.
+On route-22's final database one moved input took 12 s of detailed routing and twenty took 49 s on 4 threads, against 378 s and 266 s for the plain incremental route, and no other wire changed (eco-2). The sign-off command's frozen check with the base database as ``start`` and ``keep = ["base_layers"]`` passed on both, with ``nets_rerouted`` equal to the nets routed. A new wire can meet a held one at a spare's pin, where the router finds no way past the held shapes and leaves a short. ``flow/eco_route.tcl`` then lists the held nets named in its violations, and ``make metal-eco`` routes again from the changed database with those nets taken up too, for up to three passes (``METAL_ECO_PASSES``). Release 1.3's first pass left four shorts on Metal2 against two held nets beside a spare NAND and took 600 s on 4 threads, most of it in iterations that could not clear them. The second pass, with those two nets routed as well, was clean in 126 s (trial eco-3).
+
+``make metal-eco`` stops at the routed database. A release made in metal goes on from there as ``6_1_fill.odb`` of a work folder of its own, where ORFS's final report writes the final database, netlist and extraction and the GDS is streamed (Release 1.3).
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 adds ``STATUS.DROPPED`` and steps the ``ID`` revision, in metal only on release 1.2's final database (*Spectrum accumulator specification*, Changes in metal). The base stays as it is: ``rtl/``, ``tb/``, the flow and release 1.2's sign-off configuration build and sign off release 1.2 unchanged. The change is kept in ``eco/dropped_flag/``:
+
+- ``change.patch``, the RTL and testbench change, which make applies to a copy of ``rtl/`` and ``tb/`` in ``build/eco/dropped_flag/source`` with a ``design.json`` that names the copy;
+- ``change.tcl``, the odb edits, which ``make metal-eco`` runs on the final database.
+
+The copy is synthesized by ORFS in ``build/eco/dropped_flag/flow``, whose netlist the sign-off compares with the changed layout. The routed database of the change becomes ``6_1_fill.odb`` there, and ``make eco-gds`` writes the final database and the GDS beside it. ``signoff/spectrum_accumulator_dropped_flag.toml`` signs it off with the same limits, release 1.2's final database as the ``[frozen]`` start with ``base_layers`` kept, and goals of no cell added, removed, moved or resized. ``make signoff`` runs it after the base, and CI runs the bench, coverage and mutant checks on the copy beside the base's.
+
+``change.tcl`` names release 1.2's nets and checks each by the master of its driver and the nets on that driver's pins, so that it stops on any other database. The sign-off's equivalence check then proves the result against the synthesized copy.
 
 Spare cells
 -----------

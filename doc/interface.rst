@@ -261,8 +261,8 @@ Registers are 32 bits wide. Fields sit in the low bits, and read back zero-exten
    * - 0x000
      - ``ID``
      - RO
-     - 0x53410100
-     - block identification
+     - 0x53410101
+     - bits 31:16 block (0x5341); bits 15:8 base-layer revision; bits 7:0 metal revision
    * - 0x004
      - ``LINK_STATUS``
      - RO
@@ -277,7 +277,7 @@ Registers are 32 bits wide. Fields sit in the low bits, and read back zero-exten
      - ``STATUS``
      - RO
      - 0x0
-     - bit 0 ``IDLE``; bit 1 ``ACTIVE``; bit 2 ``FRAME_OPEN``; bit 3 ``CLEARING``; bit 4 ``READOUT_BUSY``
+     - bit 0 ``IDLE``; bit 1 ``ACTIVE``; bit 2 ``FRAME_OPEN``; bit 3 ``CLEARING``; bit 4 ``READOUT_BUSY``; bit 5 ``DROPPED``
    * - 0x020
      - ``ROI_LENGTH``
      - RW, idle only
@@ -366,6 +366,10 @@ Registers are 32 bits wide. Fields sit in the low bits, and read back zero-exten
 
 Counters are 32 bits wide and wrap. ``STATUS.ACTIVE`` is high while the block takes input. ``STATUS.FRAME_OPEN`` is high from the first beat of a paired frame to its last beat. ``STATUS.IDLE`` is high when ``ENABLE`` is low and the block has stopped: no frame is open, the lanes have drained, the metadata path is flushed, and no readout or clear runs.
 
+``STATUS.DROPPED`` is 1 once any of ``DROP_META``, ``DROP_FRAME``, ``DROP_ID_ERROR``, ``DROP_OUT_OF_RANGE``, ``DROP_FULL_BIN``, ``DROP_FLUSHED`` or ``FRAME_ERRORS`` has counted since the last ``CTRL.COUNTER_CLEAR`` or ``rst_n``, so a run can be checked for lost shots and frames by one read. ``SHOTS_ACCEPTED`` does not set it, and it stays 1 when a counter wraps to 0. The flag is set on the same ``clk`` edge as the counter, so a ``STATUS`` read that starts after a counter read has returned the new count reads ``DROPPED`` as 1. A read that is in flight when the event happens may return either value.
+
+From release 1.3 on, the low byte of ``ID`` is the metal revision. It steps with each change made in the metal layers alone on the same base layers, and returns to 0 when bits 15:8 step for new base layers. Releases 1.0 to 1.2 all read 0x53410100. ``ID`` 0x53410100 is the only value whose ``STATUS`` has no ``DROPPED`` flag, and there bit 5 reads 0.
+
 An APB transfer ends with ``apb_pslverr`` high, and changes nothing, when it:
 
 - addresses no register in the table;
@@ -385,7 +389,7 @@ After ``rst_n`` the block writes zero into every histogram entry (1,024 cycles) 
 - Clearing ``ENABLE`` closes both inputs to new transfers at once, except that a frame whose first beat has been taken is taken up to and including its last beat. Every word and frame already taken is then paired and handled as while enabled. A word left over once no frame remains, and a frame left over once no word remains in the correction pipeline or the queue, is flushed, and a flushed frame is consumed up to and including its last beat. Each flushed word and frame counts once in ``DROP_FLUSHED``. ``meta_ready`` and ``spec_tready`` then stay low, and ``STATUS.IDLE`` rises.
 - A write of ``ROI_LENGTH`` that is accepted starts a full clear of every entry and every bin statistic (1,024 cycles), even if the value is unchanged.
 - ``CTRL.READOUT`` sets a pending request, which is held in every state until its readout starts. Several requests before the start give one readout. While a request is pending, ``meta_ready`` is low and ``spec_tready`` only completes a frame whose first beat has been taken. Words and frames already taken are paired as usual until one side has nothing left, so every pair taken before the request is in the packet. The readout then starts once no frame is open, the lanes have drained and no clear runs, whether or not the block is enabled. A frame that waits for its metadata, or a word that waits for its frame, does not hold the readout back and is kept for after it. ``meta_ready`` and ``spec_tready`` stay low until the readout ends. A request written during a readout is held and gives one more readout after it.
-- ``CTRL.COUNTER_CLEAR`` clears every counter. If a counter would count in the same cycle, the clear wins and that event is lost.
+- ``CTRL.COUNTER_CLEAR`` clears every counter and ``STATUS.DROPPED``. If a counter would count in the same cycle, the clear wins and that event is lost, so ``DROPPED`` stays 0 as well.
 
 Resets
 ------
@@ -398,12 +402,12 @@ Resets
      - Leaves running
      - Minimum length
    * - ``rst_n`` alone
-     - every core register (configuration to reset values, counters, status), the pipelines, the histograms (by the clear that follows), the readout; the handshake in both domains
+     - every core register (configuration to reset values, counters, status including ``DROPPED``), the pipelines, the histograms (by the clear that follows), the readout; the handshake in both domains
      - the APB side: ``ID`` and ``LINK_STATUS`` answer, core registers answer with ``apb_pslverr``
      - two ``clk`` cycles and two ``pclk`` cycles
    * - ``presetn`` alone
      - the APB side and the handshake in both domains; a transfer in flight is abandoned
-     - accumulation, the readout, configuration and counters
+     - accumulation, the readout, configuration, counters and ``STATUS.DROPPED``
      - two ``clk`` cycles and two ``pclk`` cycles
    * - both
      - everything

@@ -462,3 +462,35 @@ Throughput
 ----------
 
 A shot takes ``ROI_LENGTH / 2`` cycles: 64 at ROI 128 and 4 at ROI 8. The bench measures both as the mean interval between the first beats of consecutive accepted shots, over at least 100 shots from sources that never wait, and prints them as ``FIGURE shot_cycles`` and ``FIGURE short_shot_cycles``. They must not exceed 64 and 4.
+
+Changes in metal
+----------------
+
+Release 1.2 is the base for tape-out. Later functional changes are made in the metal layers alone, with its 30 spare clusters and new wires, so that its base-layer masks stay valid. Each such change steps the low byte of ``ID`` (*Spectrum accumulator interface*, Registers).
+
+Release 1.3 (``ID`` 0x53410101) adds ``STATUS.DROPPED``. In the RTL the flag is one register in ``register_file`` beside the counters, on their gated clock and their reset. It is cleared by ``COUNTER_CLEAR``, which wins over an event in the same cycle as it does for the counters, and otherwise set by any of ``count_event[7:1]``. The register file answers it at ``STATUS`` bit 5 through the read path of every core register, and ``apb_interface`` answers ``ID`` with bit 0 set.
+
+In the layout the change uses ten spare cells of three clusters and reconnects existing cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cells
+     - Existing nets used
+   * - flag register
+     - one ``sdfrbpq_1`` (cluster 22)
+     - a free-running ``clk`` leaf, the counters' reset, a scan enable
+   * - next state ``!counter_clear & (flag | events 1 to 7)``
+     - four ``nor2``, one ``nand2``, one ``inv`` (cluster 22)
+     - ``count_event[4]`` to ``[6]``, the NOR of ``count_event[1]``, ``[2]``, ``[3]`` and ``[7]`` that feeds the counter gate, ``counter_clear``
+   * - ``STATUS`` bit 5
+     - one ``nand2`` and one ``a21o`` (cluster 23)
+     - the ``STATUS`` select of bits 0 to 4, the selected terms of read-data bit 5
+   * - ``ID`` bit 0
+     - one ``a21o`` (cluster 24)
+     - the ``ID`` read select of the other set bits of ``ID``, the ``LINK_STATUS`` term of bit 0
+
+Each ``a21o`` serves as an AND, with its B1 left on the spare tie. Every leaf of the counter gate's tree already drives eight registers, the kit's fanout limit, so the flag register is clocked from a free-running leaf with room. It then loads its next state in every cycle, which equals its held value whenever the counter gate is closed, because the gate opens on every clear and event. The sign-off's equivalence check proves the layout against the synthesized RTL on that basis. The register costs about 4.5 uW of clock power (Clock gating).
+
+The flag register joins scan chain 0 ahead of the acknowledge register, which sits on the same clock leaf, so that both shift on one clock arrival. Chain 0 then has 804 flops. The other 59 spare flops stay off the chains.

@@ -3,8 +3,13 @@ read_db $::env(ODB)
 # The image is saved from inside gui::show, once the viewer is up. Saved straight
 # from a script run with -gui, it can come out empty. The resolution is in microns
 # per pixel.
+# WINDOW, a box in microns (x0 y0 x1 y1), shows part of the block in place of the whole.
 set die [[ord::get_db_block] getDieArea]
 set height [expr {double([$die dy]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+if {[info exists ::env(WINDOW)]} {
+  lassign $::env(WINDOW) x0 y0 x1 y1
+  set height [expr {double($y1 - $y0)}]
+}
 set ::resolution [expr {$height / $::env(HEIGHT)}]
 
 # A routed design shows its signal wires and fill. A placed one shows cells and
@@ -32,5 +37,9 @@ gui::show {
       incr group
     }
   }
-  save_image -resolution $::resolution $::env(PNG)
+  if {[info exists ::env(WINDOW)]} {
+    save_image -resolution $::resolution -area $::env(WINDOW) $::env(PNG)
+  } else {
+    save_image -resolution $::resolution $::env(PNG)
+  }
 } false

@@ -30,6 +30,7 @@ ADDRESS = {
 
 COUNTERS = ["SHOTS_ACCEPTED", "DROP_META", "DROP_FRAME", "DROP_ID_ERROR",
             "DROP_OUT_OF_RANGE", "DROP_FULL_BIN", "DROP_FLUSHED", "FRAME_ERRORS"]
+LOSS_COUNTERS = COUNTERS[1:]   # any count here sets STATUS.DROPPED
 
 FIELD_BITS = {"ROI_LENGTH": 8, "CAL_C0": 24, "CAL_C1": 24, "CAL_C2": 16, "BIN_ORIGIN": 26,
               "BIN_SCALE": 16, "SHOT_LIMIT": 16, "ID_WINDOW": 16}
@@ -144,6 +145,7 @@ class SpectrumAccumulator:
     def __init__(self, config):
         self.config = config
         self.counters = dict.fromkeys(COUNTERS, 0)
+        self.dropped = False
         self.metadata = deque()
         self.frames = deque()
         self.accepted_bins = []
@@ -158,6 +160,12 @@ class SpectrumAccumulator:
 
     def clear_counters(self):
         self.counters = dict.fromkeys(COUNTERS, 0)
+        self.dropped = False
+
+    def _count(self, name, events=1):
+        self.counters[name] += events
+        if events and name in LOSS_COUNTERS:
+            self.dropped = True
 
     def take_metadata(self, word):
         self.metadata.append(((word >> 64) & 0xFFFFFFFF, correct(word, self.config)))
@@ -169,7 +177,7 @@ class SpectrumAccumulator:
 
     def _count_frame(self, frame):
         if len(frame.beats) != self.config.rows():
-            self.counters["FRAME_ERRORS"] += 1
+            self._count("FRAME_ERRORS")
 
     def _pair(self):
         window = self.config.id_window
@@ -183,27 +191,27 @@ class SpectrumAccumulator:
                 self._shot(corrected, frame)
             elif 0 < difference <= window:
                 self.metadata.popleft()
-                self.counters["DROP_META"] += 1
+                self._count("DROP_META")
             elif -window <= difference < 0:
                 self.frames.popleft()
-                self.counters["DROP_FRAME"] += 1
+                self._count("DROP_FRAME")
                 self._count_frame(frame)
             else:
                 self.metadata.popleft()
                 self.frames.popleft()
-                self.counters["DROP_ID_ERROR"] += 1
+                self._count("DROP_ID_ERROR")
                 self._count_frame(frame)
 
     def _shot(self, corrected, frame):
         in_range, delay, bin_index = corrected
         self._count_frame(frame)
         if not in_range:
-            self.counters["DROP_OUT_OF_RANGE"] += 1
+            self._count("DROP_OUT_OF_RANGE")
             return
         if self.counts[bin_index] >= self.config.shot_limit:
-            self.counters["DROP_FULL_BIN"] += 1
+            self._count("DROP_FULL_BIN")
             return
-        self.counters["SHOTS_ACCEPTED"] += 1
+        self._count("SHOTS_ACCEPTED")
         self.accepted_bins.append(bin_index)
         self.counts[bin_index] += 1
         self.delay_sums[bin_index] += delay
@@ -215,7 +223,7 @@ class SpectrumAccumulator:
 
     def flush(self):
         """Clearing ENABLE: every metadata word still unpaired and the frame waiting at the input are flushed."""
-        self.counters["DROP_FLUSHED"] += len(self.metadata) + len(self.frames)
+        self._count("DROP_FLUSHED", len(self.metadata) + len(self.frames))
         for frame in self.frames:
             self._count_frame(frame)
         self.metadata.clear()
