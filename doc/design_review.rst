@@ -259,3 +259,58 @@ The clock gates added for workload power change the architecture, so the change 
      - The bins keep the tree builder's trees, and no clock net gets the tree builder's double spacing, which the estimates did not know (runs/moves-17.rst). The ECO stage delays subtrees that are still early on the extraction.
      - own clock-tree check on runs route-18 (0.434 ns) and route-20 (0.498 ns)
 
+
+Release 1.3 change in metal
+---------------------------
+
+``STATUS.DROPPED`` and the ``ID`` revision change the register file and the APB interface, so the change plan was worked through before the RTL was written: the flag's behaviour against the counters, each domain's reset, the read path across the handshake, scan, and the spares, nets and clock leaf that the layout change uses. The plan's RTL behaved as the interface specification asks in every case worked, among them a count and a clear in one cycle, a counter that wraps, several events in one cycle, a read in flight when an event comes, and reads around each reset. Each gate-level equation of the plan was checked with the kit's cell models over all its inputs. The testbench change for this release only adds tests and changes the expected ``ID`` and ``STATUS`` values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The plan joined the new term to the A pair of the a22oi that loads ``response_rdata[5]``. That pair is the hold term (the register's own inverted output and not-strobe), so a ``STATUS`` read with the flag set returned 0, and an event while ``acknowledge`` was high flipped the held read data.
+     - serious
+     - The change joins the term to B2, beside the strobe, and checks every pin of that gate by name before it moves one.
+     - sign-off equivalence on trial eco-3 and the release run (every register's next state proved against the synthesized RTL), gate simulation of the bench on the changed netlist
+   * - M2
+     - The flag register lengthens scan chain 0 to 804 flops, while the scan report of the base placement gives 803, so the project's scan-shift check fails on the changed netlist.
+     - serious
+     - The change script writes the chain that it lengthened, and the check takes it (``--added``).
+     - ``own-checks-eco`` on eco-3 (PASS), and the same check without the record failed (runs/eco-3.rst)
+   * - M3
+     - The bench's wait for idle expected ``STATUS`` to read exactly 0x1. A word flushed at the disable sets ``DROPPED``, so the plan's RTL failed almost every run.
+     - serious
+     - The bench predicts ``DROPPED`` from its own counter model on every ``STATUS`` read.
+     - every bench run on the changed RTL
+   * - M4
+     - The plan's first choice of clock for the flag, a leaf of the counter gate, has no room: all 36 leaves drive eight registers, the kit's fanout limit.
+     - minor
+     - The flag register is clocked from a free-running leaf with room and loads its next state in every cycle. The RTL keeps it beside the counters on their gate.
+     - sign-off equivalence (the gate proved as an enable) on eco-3 and the release run
+   * - M5
+     - Written into ``rtl/`` in place, the change would rebuild the base from the new RTL, and the frozen start would no longer be release 1.2.
+     - minor
+     - The RTL and bench change is a patch applied to a copy, and the change stops unless the rebuilt base's final DEF has release 1.2's checksum.
+     - ``make signoff`` of the release run (base checksum matched, base signed off unchanged)
+   * - M6
+     - ``ID`` was described as a 24-bit identification with a revision byte, while the revision rule steps bits 15:8 for new base layers. Releases 1.0 to 1.2 all had new base layers and all read 0x53410100.
+     - minor
+     - ``ID`` has block, base-layer revision and metal revision fields, the rule starts with release 1.3, and 0x53410100 is named as the only value without ``DROPPED``.
+     - interface specification, bench ``registers`` (``ID`` reads 0x53410101)
+   * - M7
+     - The bench cannot place a clear and an event in one cycle from the ports, so a test of that case could pass without the two meeting, and the mutant that lets the event win would survive.
+     - minor
+     - The bench sweeps an event against the clear one ``clk`` cycle at a time with both clocks in phase, checks at every step that the flag agrees with the counters, and fails unless both outcomes are seen. An assertion in the register file holds the flag low after every clear.
+     - bench ``frames`` (the clear takes the event at step 8); a hand-made set-over-clear mutant was caught only there
+   * - M8
+     - A test that ``rst_n`` clears the flag, or that ``presetn`` leaves it, proves nothing unless the flag is 1 before the reset.
+     - note
+     - Both tests set the flag first and read it as 1.
+     - bench ``resets``

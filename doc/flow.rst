@@ -352,7 +352,7 @@ Every access point of the base database is cleared before the route. With them i
 
 The cause of eco-1's DRT-1010 lies in the router, not in the pins. Every port shape of route-22 is centred on the 0.48 um by 0.42 um track grid, and the wire in eco-1's error ended on the last Metal3 track inside its port (1639.68 um). The error paired the port end of a Metal3 run with the far end of a one-track jog, which is what the decoder makes of one path that turns into a point with an extension. No wire of route-22's routed databases turns inside a path, and a plain incremental detailed route of route-22 did not stop. Written as one path with the same shapes, ``readout_tdata[49]`` stops it with the same error. The router does write such paths itself on short nets that end on a pin: route-24's database held 59 (ECO stage above), among them ``readout_tdata[4]`` from its port buffer beside the pin. A plain incremental route therefore cannot serve a metal-only change, and the held route is the only one that does.
 
-On route-22's final database one moved input took 12 s of detailed routing and twenty took 49 s on 4 threads, against 378 s and 266 s for the plain incremental route, and no other wire changed (eco-2). The sign-off command's frozen check with the base database as ``start`` and ``keep = ["base_layers"]`` passed on both, with ``nets_rerouted`` equal to the nets routed. A new wire can meet a held one at a spare's pin, where the router finds no way past the held shapes and leaves a short. ``flow/eco_route.tcl`` then lists the held nets named in its violations, and ``make metal-eco`` routes again from the changed database with those nets taken up too, for up to three passes (``METAL_ECO_PASSES``). Release 1.3's first pass left four shorts on Metal2 against two held nets beside a spare NAND and took 600 s on 4 threads, most of it in iterations that could not clear them. The second pass, with those two nets routed as well, was clean in 126 s (trial eco-3).
+On route-22's final database one moved input took 12 s of detailed routing and twenty took 49 s on 4 threads, against 378 s and 266 s for the plain incremental route, and no other wire changed (eco-2). The sign-off command's frozen check with the base database as ``start`` and ``keep = ["base_layers"]`` passed on both, with ``nets_rerouted`` equal to the nets routed. A new wire can meet a held one at a spare's pin, where the router finds no way past the held shapes and leaves a short. ``flow/eco_route.tcl`` then lists the held nets named in its violations, and ``make metal-eco`` routes again from the changed database with those nets taken up too, for up to three passes (``METAL_ECO_PASSES``). Release 1.3's first pass left four shorts on Metal2 against two held nets beside a spare NAND and took 600 s on 4 threads, most of it in iterations that could not clear them. The second pass, with those two nets routed as well, was clean in 126 s (trial eco-3). On 8 threads the passes took 356 s and 100 s (route-27).
 
 ``make metal-eco`` stops at the routed database. A release made in metal goes on from there as ``6_1_fill.odb`` of a work folder of its own, where ORFS's final report writes the final database, netlist and extraction and the GDS is streamed (Release 1.3).
 

@@ -5,6 +5,8 @@ The spectrum accumulator is a hard block of the FEL data-reduction chip, placed 
 
 The figures come from run route-26, release 1.2 (commit e68fa95), unless a table names another run. The RTL was frozen at b2f0106 for release 1.0 and has changed once since, when seven clock gates were added for the workload power. The outline, pins and supply straps of release 1.2 are the same as route-22's, route-14's and route-7's, compared file by file, and its scan chains have the same lengths. Release 1.2 adds 30 clusters of spare cells for changes in metal only, which are on no net but their tie cells and change nothing at the ports.
 
+Release 1.3 (run route-27) changes release 1.2 in metal only and keeps its cells, base layers, outline, pins and supply straps. At the ports it changes ``ID`` to 0x53410101 and adds ``STATUS.DROPPED`` (*Spectrum accumulator interface*, Registers), and scan chain 0 is one flop longer (804). Its LEF abstract is identical to release 1.2's. Its Liberty models meet flat timing within 0.7 ps at every port, and differ from release 1.2's on 25 ports at the slow corner (APB ports, ``rst_n``, ``presetn`` and scan inputs), by up to 0.465 ns of setup slack on the inputs that now reach ``ID`` bit 0 through the new gate (``apb_pwrite`` 9.741 to 9.276 ns, ``apb_paddr[2]`` 9.955 to 9.503 ns), and by under 0.07 ns elsewhere. ``make signoff-eco`` writes its views into ``build/views_dropped_flag/``. The tables below give release 1.2's figures, and where release 1.3's differ, route-27's.
+
 Views
 -----
 
@@ -424,7 +426,7 @@ Every flop is a scan flop, on eight chains. Chains 0 to 6 hold the ``clk`` domai
    * - 0
      - ``clk``
      - ``scan_in[0]`` to ``scan_out[0]``
-     - 803
+     - 803 (804 in release 1.3)
    * - 1
      - ``clk``
      - ``scan_in[1]`` to ``scan_out[1]``

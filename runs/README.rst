@@ -515,6 +515,26 @@ route.
      - 0
      - 0.747
      - 56.3%
+   * - `eco-3 <eco-3.rst>`_
+     - e140096
+     - release 1.3's change in metal on a copy of route-26's build, logic, timing and layout checks only (all passed but power and drop, whose workload still expected the old ID)
+     - +0.482
+     - 0
+     - +0.056
+     - 0
+     - not run
+     - 0.747
+     - 56.3%
+   * - `route-27 <route-27.rst>`_
+     - 72b7174
+     - release 1.3, release 1.2 rebuilt bit for bit and changed in metal (SIGNOFF PASS for both, frozen base layers, 47.3 mW); table share missed as before
+     - +0.482
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 0.747
+     - 56.3%
 
 The runs in short:
 
@@ -638,3 +658,9 @@ The runs in short:
   too, with 47.3 mW and 0.747 mm2 of cells, the own clock check reads 2.451 ns and 0.421 ns, and the table moves the
   worst hundred by -0.220 to +0.026 ns. Only the table's share of nets within 10% misses (82.5%). A spare buffer put
   into a net by ``make metal-eco`` on its final database passed the frozen check with ``base_layers`` kept.
+- eco-3 tried release 1.3's change on a copy of route-26's build. The held route's first pass left four shorts against
+  held wires over two spares' pins, which a second pass with those wires taken up cleared, and the sign-off command's
+  frozen, equivalence, RTL, timing and layout checks passed.
+- route-27 is release 1.3: release 1.2 rebuilt bit for bit from its inputs and changed in metal with ten spare cells.
+  Both sign-off configurations pass, the base layers are unchanged, and only the table's share of nets within 10%
+  misses, as before.
