@@ -62,9 +62,9 @@ set_output_delay {*}$apb -min 0.0 [get_ports scan_out[7]]
 
 # CLOCK CROSSINGS
 # clk and pclk are asynchronous. The APB handshake holds address, data and read data
-# stable while request or acknowledge passes its two-stage synchronizer, and both resets
-# reach the other domain only through reset synchronizers. Every crossing is therefore
-# bounded by one core clock period, with no hold check.
+# stable while request or acknowledge passes its two-stage synchronizer, rst_n reaches
+# the pclk domain only through a two-stage synchronizer, and presetn stays in its own.
+# Every crossing is therefore bounded by one core clock period, with no hold check.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -2,8 +2,7 @@
 module apb_interface (
   input  logic        pclk,
   input  logic        presetn,
-  input  logic        link_rst_n,
-  input  logic        core_reset,
+  input  logic        rst_n,
   input  logic [11:0] apb_paddr,
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -21,11 +20,16 @@ module apb_interface (
   input  logic        response_error
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5341_0100;
+  localparam logic [31:0] ID_VALUE = 32'h5341_0200;
 
+  logic        apb_active;
+  logic        core_running;
   logic        acknowledge_sync;
+  logic        core_reset;
   logic        setup_core_reset;
   logic        core_refused;
+  logic        answered;
+  logic        issued;
   logic        access;
   logic        local_select;
   logic        handshake_idle;
@@ -34,25 +38,59 @@ module apb_interface (
   logic        error;
   logic [31:0] read_data;
 
-  // ACKNOWLEDGE SYNCHRONIZER
+  // SYNCHRONIZERS
+  // None of them has a reset. presetn clears only the APB outputs at once, and the transfer
+  // state follows it two pclk edges later, so that no reset reaches the held access or the
+  // request between clock edges. rst_n crosses the same way.
+
+  synchronizer #(
+    .WIDTH (1)
+  ) u_apb_reset_synchronizer (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (presetn),
+    .q     (apb_active)
+  );
+
+  synchronizer #(
+    .WIDTH (1)
+  ) u_core_reset_synchronizer (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (core_running)
+  );
 
   synchronizer #(
     .WIDTH (1)
   ) u_acknowledge_synchronizer (
     .clk   (pclk),
-    .rst_n (link_rst_n),
+    .rst_n (1'b1),
     .d     (acknowledge),
     .q     (acknowledge_sync)
   );
 
-  // CORE RESET AT SETUP
+  assign core_reset = !core_running;
+
+  // TRANSFER STATE
   // A core access is refused when the core was in reset at its setup phase, so an access that
   // starts in the first cycle after rst_n has one outcome whatever the synchronizer latency.
-  always_ff @(posedge pclk or negedge presetn) begin
-    if (!presetn) begin
-      setup_core_reset <= 1'b0;
-    end else if (apb_psel && !apb_penable) begin
+  // The setup phase is sampled under presetn too, for an access that starts as it ends.
+  always_ff @(posedge pclk) begin
+    if (apb_psel && !apb_penable) begin
       setup_core_reset <= core_reset;
+    end
+  end
+
+  // issued marks the request of the access in progress. A request left from before presetn
+  // finishes its handshake unanswered, so that its response never answers a later access.
+  always_ff @(posedge pclk) begin
+    if (!apb_active) begin
+      answered <= 1'b0;
+      issued <= 1'b0;
+    end else begin
+      answered <= answer;
+      issued <= start || (issued && !answer);
     end
   end
 
@@ -61,11 +99,9 @@ module apb_interface (
   // TRANSFER DECODE
 
   always_comb begin
-    access = apb_psel && apb_penable && !apb_pready;
+    access = apb_active && apb_psel && apb_penable && !answered;
     local_select = apb_paddr[11:3] == 9'd0;
     handshake_idle = !request && !acknowledge_sync;
-    // core_reset and link_rst_n leave reset through separate synchronizers, possibly one edge
-    // apart, so a transfer refused for core_reset must not also raise request.
     start = access && !local_select && !core_refused && handshake_idle;
 
     // response
@@ -82,7 +118,7 @@ module apb_interface (
       end else if (core_refused) begin
         answer = 1'b1;
         error = 1'b1;
-      end else if (request && acknowledge_sync) begin
+      end else if (issued && request && acknowledge_sync) begin
         answer = 1'b1;
         error = response_error;
         read_data = response_rdata;
@@ -106,12 +142,10 @@ module apb_interface (
 
   // HANDSHAKE
 
-  always_ff @(posedge pclk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
-      request <= 1'b0;
-    end else begin
-      request <= start || (request && !acknowledge_sync);
-    end
+  // presetn leaves a raised request to finish its handshake, because the core may already be
+  // performing it. rst_n drops it, and the core ignores it while in reset.
+  always_ff @(posedge pclk) begin
+    request <= start || (request && !acknowledge_sync && !core_reset);
   end
 
   // The held access has no reset, so that a reset of either side cannot change it under a

@@ -4,7 +4,6 @@ module register_file #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        link_rst_n,
   input  logic        scan_en,
   input  logic        request,
   input  logic [9:0]  request_addr,
@@ -49,6 +48,8 @@ module register_file #(
   localparam logic [6:0] COUNTER_BLOCK = 7'h04;  // 0x080 to 0x09C
 
   logic            request_sync;
+  logic            taken;
+  logic            done;
   logic            strobe;
   logic            ctrl_select;
   logic            config_select;
@@ -64,6 +65,7 @@ module register_file #(
   logic            counter_clear;
   logic            config_clk;
   logic            counter_clk;
+  logic            dropped;
   logic [31:0]     read_data;
   logic [7:0][31:0] counters;
 
@@ -73,7 +75,7 @@ module register_file #(
     .WIDTH (1)
   ) u_request_synchronizer (
     .clk   (clk),
-    .rst_n (link_rst_n),
+    .rst_n (rst_n),
     .d     (request),
     .q     (request_sync)
   );
@@ -81,7 +83,7 @@ module register_file #(
   // ADDRESS DECODE
 
   always_comb begin
-    strobe = request_sync && !acknowledge;
+    strobe = request_sync && !taken;
     ctrl_select = request_addr == CTRL_ADDRESS;
     config_select = request_addr[9:3] == CONFIG_BLOCK;
     counter_select = request_addr[9:3] == COUNTER_BLOCK;
@@ -105,7 +107,7 @@ module register_file #(
   always_comb begin
     case (request_addr)
       CTRL_ADDRESS: read_data = {30'd0, readout_pending, enable};
-      STATUS_ADDRESS: read_data = {27'd0, status_readout_busy, status_clearing, status_frame_open, status_active, status_idle};
+      STATUS_ADDRESS: read_data = {26'd0, dropped, status_readout_busy, status_clearing, status_frame_open, status_active, status_idle};
       ROI_LENGTH_ADDRESS: read_data = {24'd0, roi_length};
       CAL_C0_ADDRESS: read_data = {8'd0, cal_c0};
       CAL_C1_ADDRESS: read_data = {8'd0, cal_c1};
@@ -124,17 +126,19 @@ module register_file #(
 
   // HANDSHAKE
 
-  // The acknowledge flop is also the edge detector. An access is done in the one cycle in which
-  // the synchronized request is high and acknowledge is still low.
-  always_ff @(posedge clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  // An access is done in the one cycle in which the synchronized request is high and taken is
+  // still low. The reset sets taken and clears the rest, so it can only take strobe low.
+  // acknowledge rises one cycle after the response is loaded: a reset that catches the load
+  // lasts past the next edge and holds acknowledge low, so that response is never used.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken <= 1'b1;
+      done <= 1'b0;
       acknowledge <= 1'b0;
-      response_error <= 1'b0;
     end else begin
-      acknowledge <= request_sync;
-      if (strobe) begin
-        response_error <= refused;
-      end
+      taken <= request_sync;
+      done <= strobe;
+      acknowledge <= request_sync && (acknowledge || done);
     end
   end
 
@@ -153,6 +157,7 @@ module register_file #(
   always_ff @(posedge counter_clk) begin
     if (strobe) begin
       response_rdata <= read_data;
+      response_error <= refused;
     end
   end
 
@@ -225,10 +230,30 @@ module register_file #(
     end
   end
 
+  // DROP FLAG
+
+  // Set by every counter but SHOTS_ACCEPTED. It clears with the counters, so a clear in the
+  // same cycle as an event leaves it low, as that event is lost in its counter too.
+  always_ff @(posedge counter_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped <= 1'b0;
+    end else if (counter_clear) begin
+      dropped <= 1'b0;
+    end else if (|count_event[7:1]) begin
+      dropped <= 1'b1;
+    end
+  end
+
   // HANDSHAKE RULES
 
   always @(posedge clk) begin
     response_stable: assert (!acknowledge || !$past(acknowledge) || ($stable(response_rdata) && $stable(response_error)));
+  end
+
+  // COUNTER RULES
+
+  always @(posedge clk) begin
+    clear_wins: assert (!rst_n || !$past(counter_clear) || !dropped);
   end
 
 endmodule

@@ -38,14 +38,10 @@ module spectrum_accumulator #(
 );
 
   // RESETS
+  // Each reset is asserted at once only in its own domain. The APB interface sees rst_n
+  // through a plain synchronizer, so the handshake never changes between clock edges.
   logic core_rst_n;
   logic apb_rst_n;
-  logic link_rst_n_clk;
-  logic link_rst_n_pclk;
-  logic core_rst_n_pclk;
-  logic link_arst_n;
-
-  assign link_arst_n = rst_n & presetn;
 
   reset_synchronizer u_core_reset_sync (
     .clk       (clk),
@@ -59,27 +55,6 @@ module spectrum_accumulator #(
     .arst_n    (presetn),
     .test_mode (test_mode),
     .rst_n     (apb_rst_n)
-  );
-
-  reset_synchronizer u_link_reset_sync_clk (
-    .clk       (clk),
-    .arst_n    (link_arst_n),
-    .test_mode (test_mode),
-    .rst_n     (link_rst_n_clk)
-  );
-
-  reset_synchronizer u_link_reset_sync_pclk (
-    .clk       (pclk),
-    .arst_n    (link_arst_n),
-    .test_mode (test_mode),
-    .rst_n     (link_rst_n_pclk)
-  );
-
-  reset_synchronizer u_core_reset_sync_pclk (
-    .clk       (pclk),
-    .arst_n    (rst_n),
-    .test_mode (test_mode),
-    .rst_n     (core_rst_n_pclk)
   );
 
   // SCAN
@@ -98,8 +73,7 @@ module spectrum_accumulator #(
   apb_interface u_apb_interface (
     .pclk           (pclk),
     .presetn        (apb_rst_n),
-    .link_rst_n     (link_rst_n_pclk),
-    .core_reset     (!core_rst_n_pclk),
+    .rst_n          (rst_n),
     .apb_paddr      (apb_paddr),
     .apb_psel       (apb_psel),
     .apb_penable    (apb_penable),
@@ -142,7 +116,6 @@ module spectrum_accumulator #(
   ) u_register_file (
     .clk                 (clk),
     .rst_n               (core_rst_n),
-    .link_rst_n          (link_rst_n_clk),
     .scan_en             (scan_en),
     .request             (request),
     .request_addr        (request_addr),

@@ -20,9 +20,23 @@ reason = "scan flops are swapped in at the floorplan and the chains are stitched
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "presetn"]
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through two-stage reset synchronizers"
+reason = "rst_n is asserted asynchronously in the clk domain alone and released there through a two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
+modes = ["func"]
+reason = "presetn is asserted asynchronously in the pclk domain alone and released there through a two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_apb_interface.u_core_reset_synchronizer.stage1"]
+reason = "the APB side sees rst_n through a plain two-stage synchronizer, so that it refuses core accesses and drops a pending request on pclk edges"
 
 [[allow]]
 what = "unread_input"
