@@ -55,7 +55,7 @@ ECO_INPUTS = $(BACK_CONFIG) flow/eco.tcl flow/eco_timing.tcl flow/eco_figures.tc
   flow/tech/layer_rc.tsv $(SDC_INPUTS)
 
 .PHONY: tech synth synth-units floorplan place place-report spare-report cts grt route eco metal-eco final gds picture routed-picture ci-flow \
-  signoff-early check-floorplan check-floorplan-bad signoff-ci signoff-ci-eco ci signoff signoff-eco clean-flow FORCE
+  signoff-early check-floorplan check-floorplan-bad signoff-ci ci signoff clean-flow FORCE
 
 tech: $(TECH_DIR)/tech.mk
 synth: $(RESULTS)/1_synth.odb
@@ -168,76 +168,6 @@ metal-eco: $(METAL_ECO_BASE)
 	done
 	test -s $(METAL_ECO)/routed.odb
 
-# RELEASE 1.3: STATUS.DROPPED AND ID REVISION 0x01
-# Made in metal only on the final database of release 1.2. Its RTL and testbench changes
-# are a patch that make applies to a copy, so that the base's RTL, flow and database stay
-# as they are. The copy is synthesized for the equivalence check, and the changed layout is
-# finished and streamed in a work folder of its own.
-ECO_NAME = dropped_flag
-ECO_CONFIG = signoff/$(DESIGN_NAME)_$(ECO_NAME).toml
-ECO_BUILD = build/eco/$(ECO_NAME)
-ECO_SOURCE = $(ECO_BUILD)/source
-ECO_WORK = $(ECO_BUILD)/flow
-ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/$(DESIGN_NAME)/base
-ECO_METAL = $(ECO_BUILD)/metal
-ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
-ECO_FINAL = $(ECO_RESULTS)/6_final.odb
-ECO_GDS = $(ECO_RESULTS)/6_final.gds
-ECO_SIGNOFF_OUT = build/signoff_$(ECO_NAME)
-ORFS_ECO = nice -n 10 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(BLOCK)/config.mk BLOCK=$(BLOCK) WORK_HOME=$(ECO_WORK) NUM_CORES=$(NUM_CORES) \
-  TECH_DIR=$(TECH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
-ECO_SYNTH_INPUTS = $(ECO_RTL_FILES) $(FRONT_CONFIG) $(GENERATED)
-METAL_ECO_INPUTS = eco/$(ECO_NAME)/change.tcl flow/eco_change.tcl flow/eco_route.tcl flow/spares.tcl \
-  flow/hooks/netlist.tcl flow/hooks/fastroute.tcl
-
-.PHONY: eco-source eco-synth eco-route eco-final eco-gds
-
-eco-source: $(ECO_SOURCE)/design.json
-eco-synth: $(ECO_RESULTS)/1_2_yosys.v
-eco-route: $(ECO_METAL)/routed.odb
-eco-final: $(ECO_FINAL)
-eco-gds: $(ECO_GDS)
-
-# The bench reads its data from tests/cases, which the change leaves as it is.
-$(ECO_SOURCE)/design.json: eco/$(ECO_NAME)/change.patch design.json $(RTL_FILES) $(wildcard tb/*)
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb $(ECO_SOURCE)/
-	patch -s -p1 -d $(ECO_SOURCE) < eco/$(ECO_NAME)/change.patch
-	python3 -c 'import json, sys; design = json.load(open("design.json")); \
-	  source = sys.argv[1]; \
-	  design["files"] = [source + "/" + name for name in design["files"]]; \
-	  design["bench"]["files"] = [source + "/" + name for name in design["bench"]["files"]]; \
-	  design["bench"]["inc"] = [source + "/" + name for name in design["bench"]["inc"]]; \
-	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SOURCE) $@
-
-$(STAMPS)/ECO_SYNTH.hash: $(ECO_SOURCE)/design.json $(TECH_DIR)/tech.mk
-$(STAMPS)/METAL_ECO.hash: $(TECH_DIR)/tech.mk
-
-$(ECO_RESULTS)/1_2_yosys.v: $(STAMPS)/ECO_SYNTH.hash $(TECH_DIR)/tech.mk
-	$(ORFS_ECO) do-yosys-canonicalize do-yosys
-
-# base.sha256 holds sha256sum of release 1.2's final DEF (run route-26), so that the change is
-# made only on a base that repeats release 1.2 exactly.
-$(ECO_METAL)/routed.odb: $(STAMPS)/METAL_ECO.hash $(FINAL) eco/$(ECO_NAME)/base.sha256
-	test "$$(sha256sum < $(RESULTS)/6_final.def | cut -d ' ' -f 1)" = "$$(cut -d ' ' -f 1 eco/$(ECO_NAME)/base.sha256)" || \
-	  { echo "$(RESULTS)/6_final.def is not release 1.2's final layout"; exit 1; }
-	$(MAKE) --no-print-directory metal-eco METAL_ECO_BASE=$(FINAL) METAL_ECO_CHANGE=eco/$(ECO_NAME)/change.tcl \
-	  METAL_ECO=$(ECO_METAL)
-
-# The changed database takes the place of the filled one, and the flow's own final
-# report writes the final database, netlist and extraction from it.
-$(ECO_FINAL): $(ECO_METAL)/routed.odb
-	mkdir -p $(ECO_RESULTS)
-	cp $(ECO_METAL)/routed.odb $(ECO_RESULTS)/6_1_fill.odb
-	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ORFS_ECO) do-6_report
-
-$(ECO_GDS): $(ECO_FINAL)
-	$(ORFS_ECO) do-gds
-
 # FINISHING
 $(FINAL): $(ROUTED)
 	$(ORFS) do-final
@@ -302,13 +232,6 @@ signoff-ci:
 	signoff run signoff/$(DESIGN_NAME).toml -j 4 --only mutants --out build/signoff_ci_mutants \
 	  | tee build/signoff_ci_mutants.log
 
-# The same for the changed RTL and bench of release 1.3, from their patched copy.
-signoff-ci-eco: eco-source
-	signoff run $(ECO_CONFIG) -j 4 --only lock,design,bench,coverage --out build/signoff_ci_$(ECO_NAME) \
-	  | tee build/signoff_ci_$(ECO_NAME).log
-	signoff run $(ECO_CONFIG) -j 4 --only mutants --out build/signoff_ci_$(ECO_NAME)_mutants \
-	  | tee build/signoff_ci_$(ECO_NAME)_mutants.log
-
 ci:
 	scripts/run_ci.sh
 
@@ -317,10 +240,8 @@ ci:
 # then runs the sign-off command and the own checks, which read its results, and
 # builds and reads back the hand-off views.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
-# The change of release 1.3 is then signed off with its own configuration, and gets the same
-# own checks and views.
 SIGNOFF_FLAGS ?=
-signoff: $(GDS) $(ECO_GDS) $(ECO_RESULTS)/1_2_yosys.v
+signoff: $(GDS)
 	status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES) -D results=$(RESULTS) --out $(SIGNOFF_OUT) \
 	  $(SIGNOFF_FLAGS) | tee build/signoff.log || status=1; \
@@ -328,16 +249,6 @@ signoff: $(GDS) $(ECO_GDS) $(ECO_RESULTS)/1_2_yosys.v
 	  SCAN_ODB=$(FINAL) own-checks || status=1; \
 	$(MAKE) --no-print-directory -j 3 views || status=1; \
 	$(MAKE) --no-print-directory views-bad || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	exit $$status
-
-signoff-eco: $(ECO_GDS) $(ECO_RESULTS)/1_2_yosys.v
-	status=0; \
-	signoff run $(ECO_CONFIG) -j $(NUM_CORES) -D results=$(ECO_RESULTS) -D base=$(RESULTS) --out $(ECO_SIGNOFF_OUT) \
-	  $(SIGNOFF_FLAGS) | tee build/signoff_$(ECO_NAME).log || status=1; \
-	$(MAKE) --no-print-directory -k OWN_RESULTS=$(RESULTS) OWN_LOGS=$(LOGS) own-checks-eco || status=1; \
-	$(MAKE) --no-print-directory -j 3 VIEWS_ODB=$(ECO_FINAL) VIEWS_SOURCE_GDS=$(ECO_GDS) \
-	  VIEWS_OUT=build/views_$(ECO_NAME) views || status=1; \
 	exit $$status
 
 clean-flow:

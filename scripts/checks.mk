@@ -14,19 +14,12 @@ OWN_OPENROAD = openroad -threads 2 -no_init -no_splash -exit
 OWN_SRAM_MODELS = $(foreach macro,$(MACROS) RM_IHPSG13_1P_core_behavioral_bm_bist,\
   $(OWN_KIT)/libs.ref/sg13g2_sram/verilog/$(macro).v)
 
-.PHONY: own-checks own-checks-eco own-bad own-scan-shift own-scan-shift-bad own-four-state own-four-state-bad \
+.PHONY: own-checks own-bad own-scan-shift own-scan-shift-bad own-four-state own-four-state-bad \
   own-clock-tree own-clock-tree-bad own-no-topmetal2 own-no-topmetal2-bad own-current-density own-current-density-bad \
   own-flow-results own-flow-results-bad layer-rc margins path-moves
 
 own-checks: own-scan-shift own-four-state own-clock-tree own-no-topmetal2 own-current-density own-flow-results
 
-# The same checks on the layout of a change made in metal only, with its RTL copy. The flow
-# results belong to the run that built the base, which such a change does not repeat.
-own-checks-eco:
-	$(MAKE) --no-print-directory -k OWN_BUILD=build/own_$(ECO_NAME) SCAN_ODB=$(ECO_FINAL) \
-	  SCAN_ADDED=$(ECO_METAL)/scan_added.txt FOUR_STATE_DESIGN=$(ECO_SOURCE)/design.json \
-	  FINAL_GDS=$(ECO_GDS) CURRENT_ODB=$(ECO_FINAL) CLOCK_ODB=$(ECO_FINAL) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
-	  own-scan-shift own-four-state own-clock-tree own-no-topmetal2 own-current-density
 own-bad: own-scan-shift-bad own-four-state-bad own-clock-tree-bad own-no-topmetal2-bad own-current-density-bad \
   own-flow-results-bad
 
@@ -119,7 +112,7 @@ own-current-density-bad: $(OWN_CURRENT_SHAPES)
 # The core clock's targets from the specification, at the slow corner.
 CLOCK_ODB ?= $(FINAL_ODB)
 OWN_CLOCK_TREE = TECH_MK=build/flow/tech/tech.mk LAYER_RC=build/flow/tech/layer_rc_slow.tcl \
-  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules CORNER_SCALE=$(LAYER_RC_CORNER_SCALE) \
   CLOCK=clk INSERTION_CORNER=slow INSERTION_LIMIT=2.7 SKEW_LIMIT=0.6 scripts/own_clock_tree.sh
 
 own-clock-tree:

@@ -14,7 +14,7 @@ fail() {
 }
 
 command -v openroad > /dev/null || fail "openroad is not on PATH"
-for name in RCX_RULES LAYER_RC CLOCK INSERTION_CORNER INSERTION_LIMIT SKEW_LIMIT; do
+for name in RCX_RULES LAYER_RC CORNER_SCALE CLOCK INSERTION_CORNER INSERTION_LIMIT SKEW_LIMIT; do
   [ -n "${!name:-}" ] || fail "$name is not set"
 done
 for file in "$odb" "$tech_mk" "$RCX_RULES" "$LAYER_RC"; do

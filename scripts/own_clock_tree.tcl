@@ -35,12 +35,21 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  # The rules hold one nominal model, so each corner's capacitance is scaled after
+  # extraction by the factor that the sign-off corners and the layer table use.
+  set factor ""
+  foreach entry [split $::env(CORNER_SCALE) ,] {
+    lassign [split $entry =] name value
+    if {$name eq $corner} { set factor $value }
+  }
+  if {![string is double -strict $factor]} { error "CORNER_SCALE gives no factor for corner $corner" }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  adjust_rc -cc_factor $factor -gndc_factor $factor
   set spef [file join [file dirname $::env(LOG)] $mode.$corner.spef]
   write_spef $spef
   read_spef $spef
-  set parasitics "extracted with the platform's rules"
+  set parasitics "extracted with the platform's rules, capacitance scaled by $factor"
 } else {
   source $::env(LAYER_RC)
   estimate_parasitics -placement

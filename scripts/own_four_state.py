@@ -27,7 +27,7 @@ def run(command, log, timeout):
 
 # TESTBENCH
 # Every variable starts unknown, resets included. Both resets are then asserted
-# for their minimum length of 40 ns and released. From the release on, every
+# together for their minimum length of 80 ns and released. From the release on, every
 # control output is sampled in the middle of each cycle of its clock.
 BENCH = """`timescale 1ns/1ps
 module four_state_tb;
@@ -131,7 +131,7 @@ module four_state_tb;
     #1;
     rst_n = 1'b0;
     presetn = 1'b0;
-    #40;
+    #80;
     rst_n = 1'b1;
     presetn = 1'b1;
     checking = 1'b1;

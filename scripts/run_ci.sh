@@ -5,7 +5,7 @@ mkdir -p build
 
 # STEPS
 # The bench and mutant checks need no layout, so they run beside the flow, on four
-# cores each for the base and the change of release 1.3, against the flow's eight.
+# cores against the flow's eight.
 failures=()
 
 step() {
@@ -23,8 +23,6 @@ step() {
 
 step signoff-ci make signoff-ci > build/ci_signoff.log 2>&1 &
 signoff_job=$!
-step signoff-ci-eco make signoff-ci-eco > build/ci_signoff_eco.log 2>&1 &
-signoff_eco_job=$!
 
 step ci-flow make NUM_CORES=8 ci-flow || failures+=(ci-flow)
 step signoff-early make NUM_CORES=8 signoff-early || failures+=(signoff-early)
@@ -34,8 +32,6 @@ step own-checks make NUM_CORES=8 own-ci || failures+=(own-checks)
 
 wait $signoff_job || failures+=(signoff-ci)
 cat build/ci_signoff.log
-wait $signoff_eco_job || failures+=(signoff-ci-eco)
-cat build/ci_signoff_eco.log
 
 # RESULT
 for name in "${failures[@]}"; do
