@@ -303,7 +303,7 @@ Release 1.3 change in metal
      - ``ID`` was described as a 24-bit identification with a revision byte, while the revision rule steps bits 15:8 for new base layers. Releases 1.0 to 1.2 all had new base layers and all read 0x53410100.
      - minor
      - ``ID`` has block, base-layer revision and metal revision fields, the rule starts with release 1.3, and 0x53410100 is named as the only value without ``DROPPED``.
-     - interface specification, bench ``registers`` (``ID`` reads 0x53410101)
+     - interface specification, bench ``registers`` (``ID`` reads the release's value)
    * - M7
      - The bench cannot place a clear and an event in one cycle from the ports, so a test of that case could pass without the two meeting, and the mutant that lets the event win would survive.
      - minor
@@ -314,3 +314,63 @@ Release 1.3 change in metal
      - note
      - Both tests set the flag first and read it as 1.
      - bench ``resets``
+
+Reset crossings
+---------------
+
+Release 2.0 changes how the two resets reach the APB handshake, which is part of the clock and reset plan, so the change was worked through the same way: each reset alone in every phase of a core write and read, both together, an access in the first ``pclk`` cycle after each, ``clk`` much slower and much faster than ``pclk``, metastable first stages resolving either way, skew of the reset nets, glitches on the access strobe and on the clock-gate enables, and the unknown state of flops without reset at power-up. The first three rows are the faults of releases 1.0 to 1.3 that led to the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - ``presetn`` fell just before the ``clk`` edge that ended a core write's strobe cycle. The handshake's ``clk`` side was cleared by ``rst_n & presetn`` asserted at once, so ``strobe`` and the enables of the configuration registers changed while that edge sampled them: ``ROI_LENGTH`` could take a mix of old and new bits (0xFC from 0x80 and 0x7C) and the full clear could be skipped.
+     - serious
+     - ``presetn`` no longer reaches the ``clk`` domain. A request that has been raised finishes its handshake, and the held fields have no reset.
+     - the crossing check, with each ``reset`` entry limited to its own domain's synchronizer (fails on release 1.2's RTL, passes on release 2.0, run crossings-1); bench ``reset_sweep``
+   * - C2
+     - After an access, with both ``request_sync`` and ``acknowledge`` high, ``presetn`` cleared both. Where ``acknowledge`` cleared first, ``strobe`` pulsed and repeated the last write (a second readout, full clear or counter clear).
+     - serious
+     - As C1. ``rst_n``, which the core side still takes at once, sets ``taken`` and clears the rest, so it can only take ``strobe`` low.
+     - as C1
+   * - C3
+     - ``rst_n`` fell before a ``pclk`` edge while the APB side waited for ``acknowledge``. ``core_reset`` and the clear of ``request`` acted at once, so ``answer`` and ``error`` rose through different gates and the edge could register ``apb_pready`` with ``apb_pslverr`` low and read data 0. In the answering cycle read data could be zeroed bit by bit with OKAY.
+     - serious
+     - The APB side sees ``rst_n`` through a plain two-stage synchronizer, so its decode changes only on ``pclk`` edges. The core raises ``acknowledge`` one cycle after the read data loads, so a reset that catches the load holds it low.
+     - as C1
+   * - C4
+     - With ``clk`` slower than about 1.2 ``pclk`` periods, a read was in flight when ``presetn`` fell for 40 ns. Its request stayed high, as planned, and the next access, started in the first ``pclk`` cycle after the reset, was answered with the old read's data (0x00AAAAAA for ``ROI_LENGTH``), or a write was answered OKAY and never passed to the core.
+     - serious
+     - The flag ``issued`` marks the request of the access in progress and is cleared by ``presetn``. Only an issued request is answered, so a request from before the reset finishes unanswered and the next access waits for it.
+     - bench ``resets`` (a read abandoned by ``presetn``, then another register read and written in the first cycle, with ``clk`` at 40 ns)
+   * - C5
+     - ``rst_n`` held for 40 ns, the earlier minimum. The APB side raised a request while the core was in reset, refused it once it saw the reset, and the core, out of reset first, took the request up and wrote the register that the APB side had refused.
+     - serious
+     - The minimum length of ``rst_n`` is two ``clk`` cycles and four ``pclk`` cycles (80 ns), so the APB side drops the request before the core leaves reset. The integration notes give the new lengths.
+     - benches ``resets`` and ``reset_sweep`` at the new minimum; four-state check at 80 ns
+   * - C6
+     - A requester that ``presetn`` does not reset held a ``CTRL`` write through it. The transfer was performed, ``presetn`` cleared the APB side's record of its answer, and the held access phase was taken as a new transfer and performed again.
+     - minor
+     - None in the design. The interface requires ``presetn`` to reset the requester, as the AMBA APB protocol does.
+     - not tested: the bench's requester is reset with ``presetn``
+   * - C7
+     - Both resets released together, and a read in the first ``pclk`` cycle. ``CORE_RESET`` was high in its setup phase, but the setup sample was held clear during ``presetn``'s synchronizer, so the read completed with OKAY instead of ``apb_pslverr``.
+     - minor
+     - The setup phase is sampled whatever the state of ``presetn``, and that register has no reset.
+     - bench ``resets`` (access in the first cycle after both resets)
+   * - C8
+     - The specification said that the APB side drops ``request`` two to three ``pclk`` edges after ``rst_n`` falls. It is three to four, since ``core_reset`` takes two to three and ``request`` one more.
+     - note
+     - Corrected. The four-cycle minimum still covers it.
+     - specification
+   * - C9
+     - Besides the core's read data, two more places are reached by a reset between clock edges: the first stages of the synchronizers and the clock-gate latches through their ``!rst_n`` term. An ``rst_n`` pulse while ``pclk`` is stopped never shows in ``LINK_STATUS``.
+     - note
+     - The specification and the interface say so. Each of those places is safe by construction (a synchronizer's first stage, a latch whose output only opens a gate).
+     - specification, interface

@@ -66,10 +66,6 @@ Every stage is a make target. ``WORK`` names the work folder (``build/flow``), `
      - the database of that stage, with every stage before it (``route`` is the ECO stage's database)
    * - ``metal-eco``
      - a change in metal only on a finished database, in ``$(WORK)/metal_eco`` (Metal-only ECO)
-   * - ``eco-source``, ``eco-synth``, ``eco-route``, ``eco-final``, ``eco-gds``
-     - release 1.3 in ``build/eco/dropped_flag``: the patched copy of the RTL and testbench, its synthesis, the change in metal on the final database, and the finished database and GDS (Release 1.3)
-   * - ``signoff-eco``
-     - the sign-off command with release 1.3's own configuration, the own checks and the views, on its layout
    * - ``place-report``
      - timing of the placed design against the placement margin
    * - ``spare-report``
@@ -85,7 +81,7 @@ Every stage is a make target. ``WORK`` names the work folder (``build/flow``), `
    * - ``synth-units``
      - cells by module, from a synthesis that keeps the hierarchy
    * - ``signoff``
-     - every stage to the GDS, then the sign-off command, the own checks and the views, first on the base and then on release 1.3
+     - every stage to the GDS, then the sign-off command, the own checks and the views
    * - ``layer-rc``
      - a new layer table from a routed run (below)
    * - ``margins``
@@ -359,14 +355,14 @@ On route-22's final database one moved input took 12 s of detailed routing and t
 Release 1.3
 ~~~~~~~~~~~
 
-Release 1.3 adds ``STATUS.DROPPED`` and steps the ``ID`` revision, in metal only on release 1.2's final database (*Spectrum accumulator specification*, Changes in metal). The base stays as it is: ``rtl/``, ``tb/``, the flow and release 1.2's sign-off configuration build and sign off release 1.2 unchanged. The change is kept in ``eco/dropped_flag/``:
+Release 1.3 added ``STATUS.DROPPED`` and stepped the ``ID`` revision in metal only, on release 1.2's final database (*Spectrum accumulator specification*, Changes in metal). Release 2.0 carries that change in ``rtl/`` and ``tb/`` on new base layers, so the change in metal is no longer part of the build or of CI. It stays in ``eco/dropped_flag/`` as an example of a change made this way, and it runs at commits 72b7174 (release 1.3) to ac98724, where ``rtl/``, ``tb/`` and the flow still build release 1.2:
 
-- ``change.patch``, the RTL and testbench change, which make applies to a copy of ``rtl/`` and ``tb/`` in ``build/eco/dropped_flag/source`` with a ``design.json`` that names the copy;
-- ``change.tcl``, the odb edits, which ``make metal-eco`` runs on the final database.
+- ``change.patch``, the RTL and testbench change, which make applied to a copy of ``rtl/`` and ``tb/`` with a ``design.json`` that names the copy;
+- ``change.tcl``, the odb edits, which ``make metal-eco`` ran on the final database;
+- ``base.sha256``, the checksum of release 1.2's final DEF, against which the change checked the rebuilt base;
+- ``signoff/spectrum_accumulator_dropped_flag.toml``, its sign-off configuration, with the same limits, release 1.2's final database as the ``[frozen]`` start with ``base_layers`` kept, and goals of no cell added, removed, moved or resized.
 
-The copy is synthesized by ORFS in ``build/eco/dropped_flag/flow``, whose netlist the sign-off compares with the changed layout. The routed database of the change becomes ``6_1_fill.odb`` there, and ``make eco-gds`` writes the final database and the GDS beside it. ``signoff/spectrum_accumulator_dropped_flag.toml`` signs it off with the same limits, release 1.2's final database as the ``[frozen]`` start with ``base_layers`` kept, and goals of no cell added, removed, moved or resized. ``make signoff`` runs it after the base, and CI runs the bench, coverage and mutant checks on the copy beside the base's.
-
-``change.tcl`` names release 1.2's nets and checks each by the master of its driver and the nets on that driver's pins, so that it stops on any other database. The sign-off's equivalence check then proves the result against the synthesized copy.
+At that commit ``make eco-gds`` synthesized the copy, made the change, finished the database as ``6_1_fill.odb`` of a work folder of its own and wrote the GDS, and ``make signoff`` signed off the change after the base. ``change.tcl`` names release 1.2's nets and checks each by the master of its driver and the nets on that driver's pins, so that it stops on any other database.
 
 Spare cells
 -----------

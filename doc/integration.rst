@@ -383,7 +383,7 @@ The Liberty views carry the insertion as the clock-tree path of ``clk`` and ``pc
 Resets
 ------
 
-Both resets are active low, asserted asynchronously and released through two-stage synchronizers in every clock domain that they clear. Each reset also clears the APB request and acknowledge handshake in both domains. The effect of each reset is given in the *Spectrum accumulator interface* (Resets), and is summarized here.
+Both resets are active low. Each is asserted asynchronously in its own clock domain only and released there through a two-stage synchronizer. ``presetn`` never reaches the ``clk`` domain, and the APB side sees ``rst_n`` through a two-stage synchronizer. The effect of each reset is given in the *Spectrum accumulator interface* (Resets), and is summarized here.
 
 .. list-table::
    :header-rows: 1
@@ -393,23 +393,23 @@ Both resets are active low, asserted asynchronously and released through two-sta
      - Keeps running
      - Minimum length
    * - ``rst_n`` alone
-     - the core: configuration, counters, status, pipelines, readout and, by the clear that follows, the histograms
+     - the core: configuration, counters, status, pipelines, readout, the core side of the handshake and, by the clear that follows, the histograms
      - the APB side, where ``ID`` and ``LINK_STATUS`` answer and core registers answer with ``apb_pslverr``
-     - 40 ns at the functional clocks, 80 ns in scan shift
+     - 80 ns at the functional clocks, 160 ns in scan shift
    * - ``presetn`` alone
      - the APB slave, abandoning a transfer in flight
-     - accumulation, readout, configuration and counters
+     - accumulation, readout, configuration, counters and a core access already passed to the core
      - 40 ns at the functional clocks, 80 ns in scan shift
    * - both
      - everything
      - nothing
-     - 40 ns at the functional clocks, 80 ns in scan shift
+     - 80 ns at the functional clocks, 160 ns in scan shift
 
-The minimum length is two cycles of each clock, because two edges under reset flush both stages of a synchronizer. While ``rst_n`` is low, ``spec_tready``, ``meta_ready`` and ``readout_tvalid`` are low, and while ``presetn`` is low, ``apb_pready`` is low.
+The minimum length of ``rst_n`` is two ``clk`` cycles and four ``pclk`` cycles: the APB side must see the reset and drop a pending request before the core leaves reset. That of ``presetn`` is two ``pclk`` cycles. ``pclk`` must run while ``rst_n`` is low if an APB transfer is in flight. While ``rst_n`` is low, ``spec_tready``, ``meta_ready`` and ``readout_tvalid`` are low, and while ``presetn`` is low, ``apb_pready`` is low. ``presetn`` must reset the APB requester as well, as the AMBA APB protocol has it. At power-up both resets are asserted.
 
 After ``rst_n`` rises, the block zeroes every histogram entry (1,024 ``clk`` cycles), discards spectrum beats up to and including the first ``spec_tlast``, and sends one reset marker beat on the readout before any other beat. The marker has ``readout_tlast`` high and ``readout_tdata`` equal to ``{6'd63, 58'd0}``. The receiver must discard the packet that the marker ends, because it may hold the beats of a packet that the reset cut short.
 
-The release of each reset is timed like a data input (see Port budgets). With ``test_mode`` high the synchronizers are bypassed and both resets act directly on the flops.
+The release of each reset is timed like a data input (see Port budgets). With ``test_mode`` high the two reset synchronizers are bypassed and both resets act directly on the flops of their domains.
 
 Test
 ----
@@ -459,7 +459,7 @@ Every flop is a scan flop, on eight chains. Chains 0 to 6 hold the ``clk`` domai
 The 5,707 flops are the stitching report of route-26's placement, the 60 spare flops aside, and the project's scan shift simulation shifted a pattern through all eight chains of route-26's final netlist.
 
 - ``scan_en`` high selects the scan path, holds the clock gates open and holds the SRAMs disabled, which keeps shift from writing the arrays.
-- ``test_mode`` high bypasses the reset synchronizers.
+- ``test_mode`` high bypasses the two reset synchronizers.
 - Shift (mode ``shift``) runs both clocks at 25 MHz from their own pins, with ``scan_en`` and ``test_mode`` high. There is no clock mux in the block.
 - In functional operation both ``scan_en`` and ``test_mode`` must be held low. The functional constraints assume them constant.
 

@@ -6,7 +6,7 @@ The spectrum accumulator takes one metadata word and one spectrum frame per FEL 
 Ports
 -----
 
-All ports are synchronous to ``clk`` except the APB ports, which are synchronous to ``pclk``, and the two resets.
+All ports are synchronous to ``clk`` except the APB ports, which are synchronous to ``pclk``, and the two resets. Either clock may run at any frequency up to its rated one, at any ratio and phase to the other. ``pclk`` may stop between APB transfers, and an ``rst_n`` pulse while it is stopped does not show in ``LINK_STATUS``.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +171,7 @@ A frame is a sequence of beats that ends with ``spec_tlast``. Beat ``k`` carries
 - Frame errors are counted for every frame that the block consumes, whether it is accumulated or dropped.
 - After ``rst_n``, beats are discarded up to and including the first beat with ``spec_tlast``, because the source may be in the middle of a frame. That frame is not counted anywhere.
 
-While a frame is accumulated, ``spec_tready`` is high in every second cycle, so a frame of ``ROI_LENGTH / 4`` beats takes ``ROI_LENGTH / 2`` cycles. A dropped frame is consumed at one beat per cycle. Consecutive frames follow each other without a gap when both sources keep up, so the block accumulates one shot every ``ROI_LENGTH / 2`` cycles (64 cycles at ROI 128, 4 cycles at ROI 8).
+While a frame is accumulated, ``spec_tready`` is high in every second cycle, so a frame of ``ROI_LENGTH / 4`` beats takes ``ROI_LENGTH / 2`` cycles. A dropped frame of ``n`` beats takes ``n + 2`` cycles, and one more after an accepted frame: two beats, a pause of two cycles, then one beat per cycle. Consecutive accepted frames follow each other without a gap when both sources keep up, so the block accumulates one shot every ``ROI_LENGTH / 2`` cycles (64 cycles at ROI 128, 4 cycles at ROI 8). With accepted and dropped frames mixed, no frame takes longer than that.
 
 Pairing
 -------
@@ -206,10 +206,10 @@ The oldest corrected metadata word is compared with the pulse ID of the oldest f
      - Outcome
      - Counter
    * - out of range
-     - frame consumed at one beat per cycle, nothing added
+     - frame consumed as a dropped frame (Spectrum frames), nothing added
      - ``DROP_OUT_OF_RANGE``
    * - the bin's shot count has reached ``SHOT_LIMIT``
-     - frame consumed at one beat per cycle, nothing added
+     - frame consumed as a dropped frame (Spectrum frames), nothing added
      - ``DROP_FULL_BIN``
    * - otherwise
      - the bin's count goes up by one, its delay sum by the delay, and the frame's points are added
@@ -261,13 +261,13 @@ Registers are 32 bits wide. Fields sit in the low bits, and read back zero-exten
    * - 0x000
      - ``ID``
      - RO
-     - 0x53410101
+     - 0x53410200
      - bits 31:16 block (0x5341); bits 15:8 base-layer revision; bits 7:0 metal revision
    * - 0x004
      - ``LINK_STATUS``
      - RO
      - 0x1
-     - bit 0 ``CORE_RESET``: the core is in reset or its reset has not yet been seen to end
+     - bit 0 ``CORE_RESET``: ``rst_n`` as seen in the ``pclk`` domain, two to three ``pclk`` rising edges late
    * - 0x010
      - ``CTRL``
      - RW
@@ -364,11 +364,11 @@ Registers are 32 bits wide. Fields sit in the low bits, and read back zero-exten
      - 0
      - frames whose length differed from ``ROI_LENGTH / 4`` beats
 
-Counters are 32 bits wide and wrap. ``STATUS.ACTIVE`` is high while the block takes input. ``STATUS.FRAME_OPEN`` is high from the first beat of a paired frame to its last beat. ``STATUS.IDLE`` is high when ``ENABLE`` is low and the block has stopped: no frame is open, the lanes have drained, the metadata path is flushed, and no readout or clear runs.
+Counters are 32 bits wide and wrap. ``STATUS.ACTIVE`` is high while ``ENABLE`` is set and neither a clear nor a readout runs; a pending readout request leaves it high. ``STATUS.FRAME_OPEN`` is high while a frame whose outcome is decided is consumed, from its first beat to its last, whether it is accepted, dropped (out of range, full bin, older than its word or ID error) or flushed. It stays low for a frame that waits for its metadata and for the frame discarded after ``rst_n``. ``STATUS.IDLE`` is high when ``ENABLE`` is low and the block has stopped: no frame is open, the lanes have drained, the metadata path is flushed, and no readout or clear runs.
 
 ``STATUS.DROPPED`` is 1 once any of ``DROP_META``, ``DROP_FRAME``, ``DROP_ID_ERROR``, ``DROP_OUT_OF_RANGE``, ``DROP_FULL_BIN``, ``DROP_FLUSHED`` or ``FRAME_ERRORS`` has counted since the last ``CTRL.COUNTER_CLEAR`` or ``rst_n``, so a run can be checked for lost shots and frames by one read. ``SHOTS_ACCEPTED`` does not set it, and it stays 1 when a counter wraps to 0. The flag is set on the same ``clk`` edge as the counter, so a ``STATUS`` read that starts after a counter read has returned the new count reads ``DROPPED`` as 1. A read that is in flight when the event happens may return either value.
 
-From release 1.3 on, the low byte of ``ID`` is the metal revision. It steps with each change made in the metal layers alone on the same base layers, and returns to 0 when bits 15:8 step for new base layers. Releases 1.0 to 1.2 all read 0x53410100. ``ID`` 0x53410100 is the only value whose ``STATUS`` has no ``DROPPED`` flag, and there bit 5 reads 0.
+From release 1.3 on, the low byte of ``ID`` is the metal revision. It steps with each change made in the metal layers alone on the same base layers, and returns to 0 when bits 15:8 step for new base layers. Releases 1.0 to 1.2 all read 0x53410100, release 1.3 reads 0x53410101 and release 2.0 0x53410200. ``ID`` 0x53410100 is the only value whose ``STATUS`` has no ``DROPPED`` flag, and there bit 5 reads 0.
 
 An APB transfer ends with ``apb_pslverr`` high, and changes nothing, when it:
 
@@ -385,7 +385,7 @@ Operation
 
 After ``rst_n`` the block writes zero into every histogram entry (1,024 cycles) with ``STATUS.CLEARING`` high, and sends the reset marker beat. Software then sets the calibration, binning, ``ROI_LENGTH``, ``SHOT_LIMIT`` and ``ID_WINDOW`` while the block is idle, and sets ``CTRL.ENABLE``. The block takes metadata and frames while ``STATUS.ACTIVE`` is high. A readout request returns the histograms and clears them, and accumulation then goes on.
 
-- Setting ``ENABLE`` makes the block active once no clear runs.
+- Setting ``ENABLE`` makes the block active once no clear runs. Setting ``ENABLE`` while the block stops takes effect once the stop is complete.
 - Clearing ``ENABLE`` closes both inputs to new transfers at once, except that a frame whose first beat has been taken is taken up to and including its last beat. Every word and frame already taken is then paired and handled as while enabled. A word left over once no frame remains, and a frame left over once no word remains in the correction pipeline or the queue, is flushed, and a flushed frame is consumed up to and including its last beat. Each flushed word and frame counts once in ``DROP_FLUSHED``. ``meta_ready`` and ``spec_tready`` then stay low, and ``STATUS.IDLE`` rises.
 - A write of ``ROI_LENGTH`` that is accepted starts a full clear of every entry and every bin statistic (1,024 cycles), even if the value is unchanged.
 - ``CTRL.READOUT`` sets a pending request, which is held in every state until its readout starts. Several requests before the start give one readout. While a request is pending, ``meta_ready`` is low and ``spec_tready`` only completes a frame whose first beat has been taken. Words and frames already taken are paired as usual until one side has nothing left, so every pair taken before the request is in the packet. The readout then starts once no frame is open, the lanes have drained and no clear runs, whether or not the block is enabled. A frame that waits for its metadata, or a word that waits for its frame, does not hold the readout back and is kept for after it. ``meta_ready`` and ``spec_tready`` stay low until the readout ends. A request written during a readout is held and gives one more readout after it.
@@ -402,27 +402,28 @@ Resets
      - Leaves running
      - Minimum length
    * - ``rst_n`` alone
-     - every core register (configuration to reset values, counters, status including ``DROPPED``), the pipelines, the histograms (by the clear that follows), the readout; the handshake in both domains
+     - every core register (configuration to reset values, counters, status including ``DROPPED``), the pipelines, the histograms (by the clear that follows), the readout, the core side of the handshake
      - the APB side: ``ID`` and ``LINK_STATUS`` answer, core registers answer with ``apb_pslverr``
-     - two ``clk`` cycles and two ``pclk`` cycles
+     - two ``clk`` cycles and four ``pclk`` cycles
    * - ``presetn`` alone
-     - the APB side and the handshake in both domains; a transfer in flight is abandoned
-     - accumulation, the readout, configuration, counters and ``STATUS.DROPPED``
-     - two ``clk`` cycles and two ``pclk`` cycles
+     - the APB side; a transfer in flight is abandoned
+     - accumulation, the readout, configuration, counters, ``STATUS.DROPPED`` and a core access already passed to the core
+     - two ``pclk`` cycles
    * - both
      - everything
      - nothing
-     - two ``clk`` cycles and two ``pclk`` cycles
+     - two ``clk`` cycles and four ``pclk`` cycles
 
-Both resets act at once when asserted and are released in each clock domain by a two-stage synchronizer. The minimum length covers one clock edge in each domain for every flip-flop that the reset clears, with margin; at the functional clocks it is 40 ns, and in scan shift 80 ns. While ``rst_n`` acts, ``spec_tready``, ``meta_ready`` and ``readout_tvalid`` are low, and while ``presetn`` acts, ``apb_pready`` is low, so no port accepts a transfer while the logic behind it is in reset.
+Each reset acts at once when asserted in its own clock domain, ``rst_n`` in ``clk`` and ``presetn`` in ``pclk``, and is released there by a two-stage synchronizer. ``presetn`` never reaches the ``clk`` domain. The APB side sees ``rst_n`` through a two-stage synchronizer, two to three ``pclk`` rising edges after it falls or rises, and drops a pending core access then. The minimum length of ``rst_n`` lets that happen before the core leaves reset; at the functional clocks it is 80 ns, and in scan shift 160 ns. The minimum length of ``presetn`` is 40 ns, and 80 ns in scan shift. While ``rst_n`` acts, ``spec_tready``, ``meta_ready`` and ``readout_tvalid`` are low, and while ``presetn`` acts, ``apb_pready`` is low, so no port accepts a transfer while the logic behind it is in reset. At power-up both resets are asserted.
 
-- A core write whose request has crossed when ``presetn`` falls is either done in full or not at all, because the address and data held for the crossing are not reset. The same holds for read data under ``rst_n``: a read either returns the register's value or ends with ``apb_pslverr``.
-- An APB transfer in flight when ``rst_n`` falls ends with ``apb_pslverr``.
-- ``LINK_STATUS.CORE_RESET`` falls two to three ``pclk`` rising edges after ``rst_n`` rises. A core access whose setup phase falls in a cycle with ``CORE_RESET`` high ends with ``apb_pslverr`` and changes nothing, even where the bit falls before its access phase. A core access started after it completes normally, including during the clear.
+- A core write in flight when ``presetn`` falls is either done in full or not at all. Once passed to the core it is done in full, because the held address and data have no reset and the handshake finishes in both domains.
+- An access to a core register in flight when ``rst_n`` falls ends with ``apb_pslverr`` and read data 0, or, where the core answered it before the reset, with that answer. A read therefore either returns the register's value or ends with ``apb_pslverr``.
+- ``LINK_STATUS.CORE_RESET`` falls two to three ``pclk`` rising edges after ``rst_n`` rises. A core access whose setup phase falls in a cycle with ``CORE_RESET`` high ends with ``apb_pslverr`` and changes nothing, even where the bit falls before its access phase. A core access started after it follows the other rules, so a configuration write is refused while the clear that follows ``rst_n`` runs.
 - After ``presetn`` rises, a transfer that starts in the first ``pclk`` cycle is held with wait states and completes normally.
+- ``presetn`` must reset the APB requester as well, as in the AMBA APB protocol, so that no transfer is held through it. A transfer held through ``presetn`` is taken as a new one afterwards.
 - After ``rst_n`` rises, ``meta_ready`` and ``spec_tready`` stay low until the clear is done and ``ENABLE`` has been set, and the first frame is discarded as described above.
 
 Test mode
 ---------
 
-With ``test_mode`` high the reset synchronizers are bypassed, so ``rst_n`` and ``presetn`` act directly, and ``scan_en`` holds every clock gate open. The eight scan chains run from ``scan_in[n]`` to ``scan_out[n]``: chains 0 to 6 on ``clk`` and chain 7 on ``pclk``. ``scan_en`` also holds the SRAMs disabled.
+With ``test_mode`` high the two reset synchronizers are bypassed, so ``rst_n`` and ``presetn`` clear their domains directly, and ``scan_en`` holds every clock gate open. The eight scan chains run from ``scan_in[n]`` to ``scan_out[n]``: chains 0 to 6 on ``clk`` and chain 7 on ``pclk``. ``scan_en`` also holds the SRAMs disabled.

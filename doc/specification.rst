@@ -109,7 +109,7 @@ Shot flow
 
 1. A metadata word passes through ``delay_correction`` ahead of its spectrum and waits in the queue of corrected shots. ``meta_ready`` follows a credit count, so a word is taken only when the queue has room for it and for every word still in the pipeline.
 2. ``shot_matcher`` compares the pulse IDs of the queue head and the frame at the head of ``spectrum_input`` and applies the pairing table of the interface specification.
-3. A shot that is out of range, or whose bin is full, has its frame consumed at one beat per cycle. An accepted shot updates ``bin_statistics`` once, and its beats go to the four lanes at one beat per two cycles.
+3. A shot that is out of range, or whose bin is full, has its frame consumed as a dropped frame, in two more cycles than it has beats (interface specification, Spectrum frames). An accepted shot updates ``bin_statistics`` once, and its beats go to the four lanes at one beat per two cycles.
 4. Beat ``k`` of a frame carries points ``4k`` to ``4k+3``. Lane ``l`` takes point ``4k+l`` into entry ``{bin, k}`` (5 + 5 address bits).
 
 Only beats 0 to ``ROI_LENGTH / 4 - 1`` reach the lanes, and the beat counter saturates, so an over-long frame can never write past its ROI or wrap into row 0.
@@ -201,7 +201,7 @@ Clocks, resets and modes
      - 40 ns
      - ``apb_interface``
 
-Both resets are active low. Each is asserted asynchronously and released through a two-stage ``reset_synchronizer`` in every domain that it clears:
+Both resets are active low. Each is asserted asynchronously only in its own clock domain and released there through a two-stage ``reset_synchronizer``:
 
 .. list-table::
    :header-rows: 1
@@ -213,29 +213,24 @@ Both resets are active low. Each is asserted asynchronously and released through
    * - ``u_core_reset_sync``
      - ``clk``
      - ``rst_n``
-     - every core unit
+     - every core unit, including the core side of the handshake
    * - ``u_apb_reset_sync``
      - ``pclk``
      - ``presetn``
-     - the APB slave
-   * - ``u_link_reset_sync_clk``
-     - ``clk``
-     - ``rst_n`` and ``presetn``
-     - the core side of the handshake
-   * - ``u_link_reset_sync_pclk``
-     - ``pclk``
-     - ``rst_n`` and ``presetn``
-     - the APB side of the handshake
-   * - ``u_core_reset_sync_pclk``
-     - ``pclk``
-     - ``rst_n``
-     - ``LINK_STATUS.CORE_RESET``
+     - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata``
 
-Either reset therefore clears the whole handshake on both sides at once, and the handshake restarts from idle in both domains. The effect of each reset alone and together, and the minimum lengths, are given in the interface specification (Resets). The minimum length of two cycles of each clock (40 ns at the functional clocks, 80 ns in scan shift) is set by the synchronizers: every flop is cleared asynchronously, and two edges of each clock under reset flush both stages of every synchronizer with its reset value, so no stale request or acknowledge survives the reset.
+The rest of the APB side has no asynchronous reset. Two plain two-stage synchronizers in ``pclk`` carry the end of ``u_apb_reset_sync``'s reset (``u_apb_reset_synchronizer``) and ``rst_n`` itself (``u_core_reset_synchronizer``, which gives ``LINK_STATUS.CORE_RESET``) into the APB side's transfer state, which therefore changes only on ``pclk`` edges. So no reset reaches, between clock edges, a flop that it does not clear, apart from the first stages of synchronizers, the latches of the clock gates and the core's read data and error flag, covered below. ``presetn`` never reaches the ``clk`` domain. The effect of each reset alone and together, and the minimum lengths, are given in the interface specification (Resets).
 
 Every path between ``clk`` and ``pclk`` is bounded to one ``clk`` period with ``set_max_delay -ignore_clock_latency``, with no hold check. The request and acknowledge pass two-stage synchronizers, and the held address, data and response are stable for at least two cycles of the receiving clock before they are sampled, so one period of skew between the bits of a held word is safe.
 
-The handshake crosses in four phases. The APB side loads the word address, write flag and write data into holding registers that have no reset, then raises ``request``. The core side synchronizes ``request`` in two stages, performs the access once on its rising edge, loads the read data and error flag into registers that have no reset, and raises ``acknowledge``. The APB side synchronizes ``acknowledge``, completes the APB transfer with that data, and drops ``request``; the core side drops ``acknowledge`` in turn, and the next core access waits for it. Because the held fields are never reset, a reset can only abandon an access as a whole. It can never write a partly cleared address or data word, or return cleared read data without ``PSLVERR``.
+The handshake crosses in four phases. The APB side loads the word address, write flag and write data into holding registers that have no reset, then raises ``request``. The core side synchronizes ``request`` in two stages and performs the access once, in the cycle in which the synchronized request is high and the flag ``taken`` is still low. It loads the read data and error flag into registers that have no reset, and raises ``acknowledge`` one cycle later. The APB side synchronizes ``acknowledge``, completes the APB transfer with that data, and drops ``request``; the core side drops ``acknowledge`` in turn, and the next core access waits for it.
+
+The handshake is built so that a reset can only abandon an access as a whole:
+
+- ``presetn`` leaves a raised ``request`` and the held fields alone, so an access that has been passed to the core finishes its handshake, and the next access waits for ``acknowledge`` to fall. The flag ``issued`` marks the request of the access in progress and is cleared by ``presetn``, so the response to a request left from before the reset answers no later access.
+- ``rst_n`` sets ``taken`` and clears the rest of the core side, so it can only take the access strobe low. A reset that catches the cycle in which the read data loads lasts past the next edge and holds ``acknowledge`` low, so data that the reset may have corrupted is never used.
+- The APB side drops ``request`` three to four ``pclk`` edges after ``rst_n`` falls, and refuses the access. The minimum length of ``rst_n`` (interface specification, Resets) makes the request low before the core leaves reset, so the core never takes it up afterwards.
+- A read answered by the core before ``rst_n`` reached the APB side completes with its data, which the reset cannot change.
 
 Clearing ``CTRL.ENABLE`` closes the inputs at the next frame boundary at the port. What has been taken is paired and accumulated as usual, and only a word or frame left without a partner is flushed. ``STATUS.IDLE`` is set when the block is disabled, no frame is open, the metadata path is flushed, the lanes have drained and no readout or clear runs. Configuration that shapes an accumulation is written only while ``STATUS.IDLE`` is set, so it can never change under a readout, an open frame or a word already in the correction pipeline.
 
@@ -466,31 +461,6 @@ A shot takes ``ROI_LENGTH / 2`` cycles: 64 at ROI 128 and 4 at ROI 8. The bench 
 Changes in metal
 ----------------
 
-Release 1.2 is the base for tape-out. Later functional changes are made in the metal layers alone, with its 30 spare clusters and new wires, so that its base-layer masks stay valid. Each such change steps the low byte of ``ID`` (*Spectrum accumulator interface*, Registers).
+Release 2.0 is the base for tape-out. Later functional changes are made in the metal layers alone, with its spare clusters and new wires, so that its base-layer masks stay valid. Each such change steps the low byte of ``ID`` (*Spectrum accumulator interface*, Registers).
 
-Release 1.3 (``ID`` 0x53410101) adds ``STATUS.DROPPED``. In the RTL the flag is one register in ``register_file`` beside the counters, on their gated clock and their reset. It is cleared by ``COUNTER_CLEAR``, which wins over an event in the same cycle as it does for the counters, and otherwise set by any of ``count_event[7:1]``. The register file answers it at ``STATUS`` bit 5 through the read path of every core register, and ``apb_interface`` answers ``ID`` with bit 0 set.
-
-In the layout the change uses ten spare cells of three clusters and reconnects existing cells:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Function
-     - Cells
-     - Existing nets used
-   * - flag register
-     - one ``sdfrbpq_1`` (cluster 22)
-     - a free-running ``clk`` leaf, the counters' reset, a scan enable
-   * - next state ``!counter_clear & (flag | events 1 to 7)``
-     - four ``nor2``, one ``nand2``, one ``inv`` (cluster 22)
-     - ``count_event[4]`` to ``[6]``, the NOR of ``count_event[1]``, ``[2]``, ``[3]`` and ``[7]`` that feeds the counter gate, ``counter_clear``
-   * - ``STATUS`` bit 5
-     - one ``nand2`` and one ``a21o`` (cluster 23)
-     - the ``STATUS`` select of bits 0 to 4, the selected terms of read-data bit 5
-   * - ``ID`` bit 0
-     - one ``a21o`` (cluster 24)
-     - the ``ID`` read select of the other set bits of ``ID``, the ``LINK_STATUS`` term of bit 0
-
-Each ``a21o`` serves as an AND, with its B1 left on the spare tie. Every leaf of the counter gate's tree already drives eight registers, the kit's fanout limit, so the flag register is clocked from a free-running leaf with room. It then loads its next state in every cycle, which equals its held value whenever the counter gate is closed, because the gate opens on every clear and event. The sign-off's equivalence check proves the layout against the synthesized RTL on that basis. The register costs about 4.5 uW of clock power (Clock gating).
-
-The flag register joins scan chain 0 ahead of the acknowledge register, which sits on the same clock leaf, so that both shift on one clock arrival. Chain 0 then has 804 flops. The other 59 spare flops stay off the chains.
+Release 1.3 (``ID`` 0x53410101) added ``STATUS.DROPPED`` this way on release 1.2, with ten spare cells of three clusters and 34 nets routed again (run route-27). Release 2.0 has the flag in the RTL: one register in ``register_file`` beside the counters, on their gated clock and their reset. It is cleared by ``COUNTER_CLEAR``, which wins over an event in the same cycle as it does for the counters, and otherwise set by any of ``count_event[7:1]``.
