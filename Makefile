@@ -51,6 +51,8 @@ FLOORPLAN_INPUTS = $(FRONT_CONFIG) $(FLOORPLAN_HOOKS) $(GENERATED)
 PLACE_INPUTS = $(FRONT_CONFIG) $(PLACE_HOOKS) $(GENERATED)
 CTS_INPUTS = $(BACK_CONFIG) $(CTS_HOOKS) $(SDC_INPUTS)
 ROUTE_INPUTS = $(BACK_CONFIG) $(ROUTE_HOOKS)
+DRIVE_INPUTS = $(BACK_CONFIG) flow/drive_violators.tcl flow/drive_split.tcl flow/eco_timing.tcl flow/eco_change.tcl \
+  flow/eco_route.tcl flow/spares.tcl flow/hooks/netlist.tcl flow/hooks/fastroute.tcl flow/tech/layer_rc.tsv $(SDC_INPUTS)
 ECO_INPUTS = $(BACK_CONFIG) flow/eco.tcl flow/eco_timing.tcl flow/eco_figures.tcl flow/hooks/gated_trees.tcl flow/hooks/netlist.tcl flow/hooks/fastroute.tcl \
   flow/tech/layer_rc.tsv $(SDC_INPUTS)
 
@@ -77,7 +79,7 @@ $(STAMPS)/%.hash: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(STAMPS)/SYNTH.hash $(STAMPS)/FLOORPLAN.hash $(STAMPS)/PLACE.hash $(STAMPS)/CTS.hash $(STAMPS)/ROUTE.hash \
-  $(STAMPS)/ECO.hash: $(TECH_DIR)/tech.mk
+  $(STAMPS)/ECO.hash $(STAMPS)/DRIVE.hash: $(TECH_DIR)/tech.mk
 
 # TECHNOLOGY SETUP
 $(TECH_DIR)/tech.mk: $(STAMPS)/TECH.hash
@@ -131,8 +133,25 @@ $(ECO): $(STAMPS)/ECO.hash $(DETAIL_ROUTED)
 	$(ORFS) run RUN_SCRIPT=flow/eco_figures.tcl RUN_LOG_NAME_STEM=5_4_eco_figures
 	grep -q "^eco after" $(LOGS)/5_4_eco_figures.log
 
-$(ROUTED): $(ECO)
-	cp $(ECO) $(ROUTED)
+# DRIVE FIX
+# The ECO stage repairs design rules before its final route. An output pin that the
+# routed database still has over its capacitance limit gets a spare buffer for its
+# farther loads, made and routed in metal only with every other wire held (Metal-only ECO).
+DRIVE_FIX = $(WORK)/drive_fix
+$(DRIVE_FIX)/violators.txt: $(STAMPS)/DRIVE.hash $(ECO)
+	mkdir -p $(DRIVE_FIX)
+	rm -f $@ $@.new
+	DRIVE_FIX_LIST=$(abspath $@).new $(ORFS) run RUN_SCRIPT=flow/drive_violators.tcl RUN_LOG_NAME_STEM=5_5_drive_violators
+	mv $@.new $@
+
+$(ROUTED): $(DRIVE_FIX)/violators.txt
+	if test -s $<; then \
+	  DRIVE_FIX_LIST=$(abspath $<) $(MAKE) --no-print-directory metal-eco METAL_ECO_BASE=$(ECO) \
+	    METAL_ECO_CHANGE=flow/drive_split.tcl METAL_ECO=$(DRIVE_FIX); \
+	  cp $(DRIVE_FIX)/routed.odb $(ROUTED); \
+	else \
+	  cp $(ECO) $(ROUTED); \
+	fi
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 
 # METAL-ONLY ECO
