@@ -63,7 +63,7 @@ Every stage is a make target. ``WORK`` names the work folder (``build/flow``), `
    * - ``tech``
      - ``tech.mk``, ``layer_rc.tcl`` and ``layer_rc_CORNER.tcl`` in ``$(WORK)/tech``
    * - ``synth``, ``floorplan``, ``place``, ``cts``, ``grt``, ``eco``, ``route``, ``final``, ``gds``
-     - the database of that stage, with every stage before it (``route`` is the ECO stage's database)
+     - the database of that stage, with every stage before it (``route`` is the database after the ECO stage and the drive fix)
    * - ``metal-eco``
      - a change in metal only on a finished database, in ``$(WORK)/metal_eco`` (Metal-only ECO)
    * - ``place-report``
@@ -318,7 +318,7 @@ The hook prints every net that it treats and the count. Buffers go in ahead of s
 Detailed routing and finishing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Detailed routing and fill use the stock ORFS steps on the same layers (``5_3_fillcell.odb``). The ECO stage below follows, its database becomes ``5_route.odb``, and the final database and the GDS use the stock steps, with the metrics report skipped (``SKIP_REPORT_METRICS``).
+Detailed routing and fill use the stock ORFS steps on the same layers (``5_3_fillcell.odb``). The ECO stage and the drive fix below follow, their database becomes ``5_route.odb``, and the final database and the GDS use the stock steps, with the metrics report skipped (``SKIP_REPORT_METRICS``).
 
 ECO
 ~~~
@@ -333,6 +333,11 @@ ECO
 #. Fill is removed, the cells that the stage added or resized are legalized while every other cell is locked, and the global routes of the changed nets are renewed inside one incremental global route.
 #. The wires of the nets whose pins changed, and of every new or resized cell, are taken up, and the detailed router routes them while it keeps every other wire, with up to three rounds of antenna repair. Then fill goes back. If the router stops on reading a stored wire (DRT-1010, see Metal-only ECO), the stage takes up every signal and clock wire and routes the design again from its global routes, as release 1.1 did for every run. Route-22's routed databases hold no wire that the router misreads. Route-24's held 59, all short nets that end on a pin: ports with their buffers beside them (``readout_tdata``, ``apb_prdata``), tie cells on SRAM data pins and the SRAM pin cells. Its ECO stage changed 95 nets, stopped on those wires and routed everything again, as the next runs will while the router misreads them.
 #. ``flow/eco_figures.tcl`` extracts the result in a session of its own and writes ``eco after`` lines with the same figures and the pins over the slew and capacitance limits. A second extraction in the ECO's own session read 1.27 times the capacitance of the first on unchanged wires. The stage stops if it writes no database or no figures.
+
+Drive fix
+~~~~~~~~~
+
+The ECO stage repairs slew and capacitance before its final route, so a net that its own repair creates has no wires yet and is judged on no wire load. On route-28 one such net, driven by the new ``fanout17749``, was routed to 302.1 fF at sign-off against its 300 fF limit. ``flow/drive_violators.tcl`` therefore extracts ``5_4_eco.odb`` in a session of its own, as ``flow/eco_figures.tcl`` does, and lists every output pin over its capacitance limit at the scaled corners. Where the list is not empty, ``make`` runs the metal-only ECO below on ``5_4_eco.odb`` with ``flow/drive_split.tcl``: the free spare ``sg13g2_buf_2`` nearest to each listed driver takes the driver's loads at or beyond the median distance of its gates, with the antenna diodes among them, so that the driver's own net becomes short and the long wire moves behind the spare. The result, routed with every other wire held, becomes ``5_route.odb``. With an empty list ``5_4_eco.odb`` is copied. On route-28 the first trial took the spare nearest to the far loads' centre and moved the diodes with them, and the held route left one antenna violation on the driver's long wire to the spare's input. The second kept the diodes on the driver's net and left one on the spare's output wire, whose gates had lost them. With the diodes moved along and the spare beside the driver, the three nets routed clean in 90 s on 8 threads.
 
 Metal-only ECO
 ~~~~~~~~~~~~~~

@@ -535,6 +535,36 @@ route.
      - 0
      - 0.747
      - 56.3%
+   * - `crossings-1 <crossings-1.rst>`_
+     - ac98724, 79f3c70
+     - crossing check alone, reset entries limited to their own domains: fails on release 1.2's RTL, passes on release 2.0's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `route-28 <route-28.rst>`_
+     - 79f3c70
+     - release 2.0's first layout, ECO stage figures (sign-off stopped early: one pin 302.1 fF over its 300 fF limit); drive fix tried three times
+     - +0.299
+     - 
+     - +0.038
+     - 
+     - 
+     - 
+     - 
+   * - `route-29 <route-29.rst>`_
+     - 3673525
+     - release 2.0 ROUTE29_STAGE
+     - ROUTE29_WNS
+     - 0
+     - ROUTE29_HOLD
+     - 0
+     - 0
+     - ROUTE29_AREA
+     - 56.3%
 
 The runs in short:
 
@@ -664,3 +694,8 @@ The runs in short:
 - route-27 is release 1.3: release 1.2 rebuilt bit for bit from its inputs and changed in metal with ten spare cells.
   Both sign-off configurations pass, the base layers are unchanged, and only the table's share of nets within 10%
   misses, as before.
+- crossings-1 limits the sign-off configuration's ``reset`` entries to each reset's own synchronizer. The crossing check
+  then fails on release 1.2's RTL, whose resets reached the other domain's synchronizers, and passes on release 2.0's.
+- route-28 is release 2.0's first layout, in the working build. One buffer that the ECO stage added before its final
+  route drove 302.1 fF against its 300 fF limit at sign-off, and a drive fix in metal only with a spare buffer followed.
+- route-29 is release 2.0: ``make signoff`` in a clean clone, with the drive fix. ROUTE29_SHORT
