@@ -557,14 +557,14 @@ route.
      - 
    * - `route-29 <route-29.rst>`_
      - 3673525
-     - release 2.0 ROUTE29_STAGE
-     - ROUTE29_WNS
+     - release 2.0, new base layers with the reset change and the drop flag in the RTL, drive fix after the ECO stage (SIGNOFF PASS, 47.1 mW); table share missed as before
+     - +0.894
      - 0
-     - ROUTE29_HOLD
+     - +0.056
      - 0
      - 0
-     - ROUTE29_AREA
-     - 56.3%
+     - 0.750
+     - 56.4%
 
 The runs in short:
 
@@ -698,4 +698,5 @@ The runs in short:
   then fails on release 1.2's RTL, whose resets reached the other domain's synchronizers, and passes on release 2.0's.
 - route-28 is release 2.0's first layout, in the working build. One buffer that the ECO stage added before its final
   route drove 302.1 fF against its 300 fF limit at sign-off, and a drive fix in metal only with a spare buffer followed.
-- route-29 is release 2.0: ``make signoff`` in a clean clone, with the drive fix. ROUTE29_SHORT
+- route-29 is release 2.0: ``make signoff`` in a clean clone, with the drive fix.The sign-off command passes every check in both
+  modes, with setup +0.894 ns, 47.1 mW and 0.750 mm2 of cells.

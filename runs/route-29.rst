@@ -47,6 +47,22 @@ The release of ``presetn`` into the ``clk`` side of the handshake, the worst set
 Own checks
 ----------
 
-OWN_BLOCK
+.. code-block:: text
+
+   own-scan-shift: PASS: 8 chains, 5710 flops, on build/own/scan_shift/6_final.v
+   own-four-state: PASS: spec_tready, meta_ready, readout_tvalid, readout_tlast, apb_pready, apb_pslverr, scan_out known in every cycle after reset
+   func slow clk: insertion 2.547 ns at u_shot_matcher.cmd_sample[48]/CLK, earliest 2.082 ns at u_readout_sequencer.g_row[1].slot_sum[82]/CLK, skew 0.465 ns
+   own-clock-tree: PASS on build/flow/results/ihp-sg13g2/spectrum_accumulator/base/6_final.odb
+   own-no-topmetal2: PASS: no shape on TopMetal2
+   own-current-density: PASS: every supply segment within the DC current limits of the kit's technology LEF
+   table on routed wires: total capacitance within 10% of extraction for 82.3% of 41113 signal nets (target 90%)
+   table on routed wires, timed: worst 100 setup endpoints move by -0.163 to +0.218 ns from the table to the extraction (target 0.30 ns)
+   global-route estimate: worst 100 setup endpoints move by -0.194 to +0.447 ns from global routing to sign-off (reported, no target)
+   global-route margin 0.20 ns: 5031 listed endpoints met it and 0 did not; 0 of those that met it fail at sign-off
+   FAIL the layer table predicts 82.3% of nets within 10%, under 90%
+
+The clock-tree check now scales each corner's extracted capacitance by the sign-off factor (1.12 at the slow corner). Its 2.547 ns and 0.465 ns equal the ECO stage's own ``eco after`` figures on the same scaling, and are within the 2.7 ns and 0.6 ns of the requirements in every mode. Chains 1 to 6 have 804 flops and chain 0 803, since the new handshake and reset registers joined the ``clk`` chains, and chain 7 has 83. ``make signoff`` ends with an error only on ``own-flow-results`` (``flow-rc-fit``, 82.3%). The LEF abstract read back with 369 pins as in the layout.
+
+``signoff run --release`` ran beside the own checks on the same build. Every group before its DRC deck passed, and it had not finished the deck when the release was committed, so it is not part of this record.
 
 The outline, the 410 pin shapes and the 8,797 supply straps on Metal5, TopMetal1 and TopMetal2 of the final database are identical to those of release 1.2's flow placed again at ac98724 (crossings-1's placement), compared shape by shape.
