@@ -363,7 +363,7 @@ Release 2.0 changes how the two resets reach the APB handshake, which is part of
      - Both resets released together, and a read in the first ``pclk`` cycle. ``CORE_RESET`` was high in its setup phase, but the setup sample was held clear during ``presetn``'s synchronizer, so the read completed with OKAY instead of ``apb_pslverr``.
      - minor
      - The setup phase is sampled whatever the state of ``presetn``, and that register has no reset.
-     - bench ``resets`` (access in the first cycle after both resets)
+     - not in the bench; a stand-alone simulation of the two handshake modules, both resets released together and a read in the first cycle, ended with ``apb_pslverr`` after the fix
    * - C8
      - The specification said that the APB side drops ``request`` two to three ``pclk`` edges after ``rst_n`` falls. It is three to four, since ``core_reset`` takes two to three and ``request`` one more.
      - note
