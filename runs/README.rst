@@ -699,4 +699,5 @@ The runs in short:
 - route-28 is release 2.0's first layout, in the working build. One buffer that the ECO stage added before its final
   route drove 302.1 fF against its 300 fF limit at sign-off, and a drive fix in metal only with a spare buffer followed.
 - route-29 is release 2.0: ``make signoff`` in a clean clone, with the drive fix.The sign-off command passes every check in both
-  modes, with setup +0.894 ns, 47.1 mW and 0.750 mm2 of cells.
+  modes, and ``signoff run --release`` too, with setup +0.894 ns, 47.1 mW and 0.750 mm2 of cells. Only the table's
+  share of nets within 10% misses (82.3%).

@@ -1,7 +1,7 @@
 route-29: release 2.0
 =====================
 
-Release 2.0 keeps each reset's asynchronous assertion in its own clock domain and carries ``STATUS.DROPPED`` in the RTL, on new base layers. The run used one fresh clone with an empty home folder and 8 cores. ``make gds`` on commit 9a8b227 built the layout to the GDS, with every database up to the ECO stage's identical to route-28's (the stage hashes in the flow's log, global routing aside, whose database differs while its log does not). The clone was then moved on to commit 3673525, which adds the drive fix after the ECO stage and changes the testbench, documents and run records, and ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` made the drive fix, finished the database again, and ran the sign-off command, the own checks and the views. ``signoff run --release`` ran on the same build beside it.
+Release 2.0 keeps each reset's asynchronous assertion in its own clock domain and carries ``STATUS.DROPPED`` in the RTL, on new base layers. The run used one fresh clone with an empty home folder and 8 cores. ``make gds`` on commit 9a8b227 built the layout to the GDS, with every database up to the ECO stage's identical to route-28's (the stage hashes in the flow's log, global routing aside, whose database differs while its log does not). The clone was then moved on to commit 3673525, which adds the drive fix after the ECO stage and changes the testbench, documents and run records, and ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` made the drive fix, finished the database again, and ran the sign-off command, the own checks and the views. ``signoff run --release`` ran on the same build beside the own checks and views.
 
 .. image:: route-29.png
    :height: 400
@@ -63,6 +63,11 @@ Own checks
 
 The clock-tree check now scales each corner's extracted capacitance by the sign-off factor (1.12 at the slow corner). Its 2.547 ns and 0.465 ns equal the ECO stage's own ``eco after`` figures on the same scaling, and are within the 2.7 ns and 0.6 ns of the requirements in every mode. Chains 1 to 6 have 804 flops and chain 0 803, since the new handshake and reset registers joined the ``clk`` chains, and chain 7 has 83. ``make signoff`` ends with an error only on ``own-flow-results`` (``flow-rc-fit``, 82.3%). The LEF abstract read back with 369 pins as in the layout.
 
-``signoff run --release`` ran beside the own checks on the same build. Every group before its DRC deck passed, and it had not finished the deck when the release was committed, so it is not part of this record.
+``signoff run --release`` ran beside the own checks on the same build, after the sign-off run had written ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS spectrum_accumulator: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The outline, the 410 pin shapes and the 8,797 supply straps on Metal5, TopMetal1 and TopMetal2 of the final database are identical to those of release 1.2's flow placed again at ac98724 (crossings-1's placement), compared shape by shape.
