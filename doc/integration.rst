@@ -3,9 +3,9 @@ Spectrum accumulator integration notes
 
 The spectrum accumulator is a hard block of the FEL data-reduction chip, placed four times, once per spectrometer channel. It is one flat level, ``spectrum_accumulator``, on IHP SG13G2, with eight SRAM macros, a core clock ``clk`` at 103 MHz and an APB clock ``pclk`` at 50 MHz. The function and the ports are specified in the *Spectrum accumulator interface*, and the structure and budgets in the *Spectrum accumulator specification*.
 
-The figures come from run route-26, release 1.2 (commit e68fa95), unless a table names another run. The RTL was frozen at b2f0106 for release 1.0 and has changed once since, when seven clock gates were added for the workload power. The outline, pins and supply straps of release 1.2 are the same as route-22's, route-14's and route-7's, compared file by file, and its scan chains have the same lengths. Release 1.2 adds 30 clusters of spare cells for changes in metal only, which are on no net but their tie cells and change nothing at the ports.
+The figures come from run route-29, release 2.0, unless a table names another run. Release 2.0 has new base layers: it keeps each reset's asynchronous assertion in its own clock domain (see Resets), and it carries ``STATUS.DROPPED`` and ``ID`` 0x53410200 in the RTL (*Spectrum accumulator interface*, Registers). Its outline, its 410 pin shapes and its 8,797 supply straps on Metal5, TopMetal1 and TopMetal2 are identical to those of release 1.2's flow, placed again at commit ac98724 and compared shape by shape. It has the 30 clusters of spare cells of release 1.2, of which the flow's drive fix uses one buffer (``spare_2_buf_2_0``).
 
-Release 1.3 (run route-27) changes release 1.2 in metal only and keeps its cells, base layers, outline, pins and supply straps. At the ports it changes ``ID`` to 0x53410101 and adds ``STATUS.DROPPED`` (*Spectrum accumulator interface*, Registers), and scan chain 0 is one flop longer (804). Its LEF abstract is identical to release 1.2's. Its Liberty models meet flat timing within 0.7 ps at every port, and differ from release 1.2's on 25 ports at the slow corner (APB ports, ``rst_n``, ``presetn`` and scan inputs), by up to 0.465 ns of setup slack on the inputs that now reach ``ID`` bit 0 through the new gate (``apb_pwrite`` 9.741 to 9.276 ns, ``apb_paddr[2]`` 9.955 to 9.503 ns), and by under 0.07 ns elsewhere. ``make signoff-eco`` writes its views into ``build/views_dropped_flag/``. The tables below give release 1.2's figures, and where release 1.3's differ, route-27's.
+Release 1.3 (run route-27) was release 1.2 changed in metal only, with ``ID`` 0x53410101 and ``STATUS.DROPPED``. Its views are no longer built.
 
 Views
 -----
@@ -47,14 +47,14 @@ Every view is read back by the tool that integration uses, and ``make views`` st
 - OpenSTA times the logical netlist with its SPEF under the standalone SDC, in each mode at each corner. Every port must get the slack of the constraints as signed off, within 1 ps.
 - OpenSTA and Yosys read the Liberty model, which must have exactly the netlist's ports, with ``clk`` and ``pclk`` as clock pins. The model is then timed in a top of its own under the standalone port budgets. Each port's setup slack at the slow corner and hold slack at the fast corner must match the flat timing of the netlist within 20 ps. The comparison by interface is written to ``port_slacks.tsv``.
 
-On route-26 every view read back. The standalone SDC gave all 365 ports the slack of the signed-off constraints within 1 ps in both modes at the three corners, and the Liberty models matched flat timing within 0.6 ps on every port. The models' worst port slacks are 0.483 ns of setup (``presetn``) and 0.120 ns of hold (``scan_in[7]``); among the data interfaces 1.921 ns of setup (``readout_tready``) and 0.127 ns of hold (APB).
+On route-29 every view read back. The standalone SDC gave all 365 ports the slack of the signed-off constraints within 1 ps in both modes at the three corners, and the Liberty models matched flat timing within 0.8 ps on every port. The models' worst port slacks are 1.906 ns of setup (``readout_tready``) and 0.086 ns of hold (``spec_tdata[34]``), both on data interfaces.
 
 The standalone SDC exists because the block's constraints count each port delay from the mean clock arrival at its registers (see Clocks), which a tool without the routed database cannot measure. The view adds the arrival at the reference register to each input delay and takes it from each output delay, the early arrival for minimum delays and the late one for maximum delays. Its header names the reference register and both arrivals.
 
 Outline and orientation
 -----------------------
 
-.. list-table:: Outline (runs route-14, route-22 and route-26)
+.. list-table:: Outline (runs route-14, route-22, route-26 and route-29)
    :header-rows: 1
 
    * - Item
@@ -77,7 +77,7 @@ Pins
 
 Every signal pin is a rectangle of 0.20 um x 0.72 um that reaches the die edge, on Metal2 on the south edge and on Metal3 on the west and east edges, on the routing tracks of its layer (0.48 um and 0.42 um). The north edge has no pins. Within a group the single-bit ports come first and then the buses from bit 0 up, from south to north on the west and east edges and from west to east on the south edge.
 
-.. list-table:: Pins by edge (runs route-7, route-14, route-22 and route-26); spans are the pin centres along the edge from the die origin
+.. list-table:: Pins by edge (runs route-7, route-14, route-22, route-26 and route-29); spans are the pin centres along the edge from the die origin
    :header-rows: 1
 
    * - Interface
@@ -125,35 +125,35 @@ Every signal pin is a rectangle of 0.20 um x 0.72 um that reaches the die edge, 
 
 That is 367 signal pins. The spectrum budget assumes that the frame receiver sits next to the block, beside the spectrum pins on the west edge. The metadata pins lie on the same edge further south, and the readout pins on the east edge opposite them. The clocks, the resets and the APB bus come in at the southwest corner, where the chip's clock root is planned.
 
-Every data port has a buffer of its own standing at its pin, within 40 um of it: ``sg13g2_buf_1`` or ``sg13g2_buf_2`` on most, ``sg13g2_buf_4`` on two scan inputs, ``sg13g2_buf_8`` on ``rst_n`` and ``test_mode`` and ``sg13g2_buf_16`` on ``presetn`` and ``readout_tready``, whose wires inside are long. On 133 inputs (``meta_data``, ``spec_tdata``, four ``scan_in`` and ``scan_en``) a hold delay cell stands between the pin and the buffer, beside both. In release 1.1 global placement had left the buffers beside the logic behind the ports, up to 1.38 mm from the pins on the readout side, so the chip's drivers and loads saw that wire. The Liberty models give each pin's capacitance, the buffer's input or the wire that an output drives, at the slow corner:
+Every data port has a buffer of its own standing at its pin, within 40 um of it: ``sg13g2_buf_1`` or ``sg13g2_buf_2`` on most, ``sg13g2_buf_4`` on two scan inputs and ``sg13g2_buf_8`` on ``rst_n``, ``test_mode`` and ``readout_tready``, whose wires inside are long. On 139 inputs (``meta_data``, 34 bits of ``spec_tdata``, two of ``spec_tuser``, six ``scan_in`` and ``rst_n``) a hold delay cell stands between the pin and the buffer, beside both. In release 1.1 global placement had left the buffers beside the logic behind the ports, up to 1.38 mm from the pins on the readout side, so the chip's drivers and loads saw that wire. The Liberty models give each pin's capacitance, the buffer's input or the wire that an output drives, at the slow corner:
 
-.. list-table:: Pin capacitance in the slow Liberty model, fF (release 1.1, run route-22, and release 1.2, run route-26)
+.. list-table:: Pin capacitance in the slow Liberty model, fF (release 1.1, run route-22, and release 2.0, run route-29)
    :header-rows: 1
 
    * - Port
      - Direction
      - Release 1.1
-     - Release 1.2
+     - Release 2.0
    * - ``spec_tvalid``
      - input
      - 4.7
-     - 6.7
+     - 3.6
    * - ``spec_tready``
      - output
      - 7.1
-     - 3.2
+     - 1.9
    * - ``spec_tdata``
      - input
      - 2.9 to 103.4
-     - 2.6 to 7.3
+     - 2.4 to 7.4
    * - ``spec_tlast``
      - input
      - 5.3
-     - 5.0
+     - 4.4
    * - ``spec_tuser``
      - input
      - 3.6 to 73.8
-     - 3.2 to 6.6
+     - 2.7 to 6.1
    * - ``meta_valid``
      - input
      - 3.8
@@ -161,23 +161,23 @@ Every data port has a buffer of its own standing at its pin, within 40 um of it:
    * - ``meta_ready``
      - output
      - 1.9
-     - 2.1
+     - 1.8
    * - ``meta_data``
      - input
      - 2.4 to 19.6
-     - 2.4 to 4.9
+     - 2.4 to 4.7
    * - ``readout_tvalid``
      - output
      - 150.5
-     - 2.5
+     - 2.4
    * - ``readout_tready``
      - input
      - 142.0
-     - 17.8
+     - 10.0
    * - ``readout_tdata``
      - output
      - 49.3 to 139.4
-     - 1.1 to 3.1
+     - 1.0 to 2.9
    * - ``readout_tlast``
      - output
      - 117.0
@@ -185,76 +185,76 @@ Every data port has a buffer of its own standing at its pin, within 40 um of it:
    * - ``apb_paddr``
      - input
      - 3.9 to 43.1
-     - 3.9 to 6.7
+     - 4.0 to 7.3
    * - ``apb_psel``
      - input
      - 36.9
-     - 5.2
+     - 6.2
    * - ``apb_penable``
      - input
      - 5.6
-     - 5.8
+     - 8.8
    * - ``apb_pwrite``
      - input
      - 41.3
-     - 7.1
+     - 5.6
    * - ``apb_pwdata``
      - input
      - 3.6 to 38.6
-     - 4.1 to 9.2
+     - 4.6 to 8.2
    * - ``apb_prdata``
      - output
      - 1.2 to 7.5
-     - 1.1 to 4.5
+     - 1.2 to 3.0
    * - ``apb_pready``
      - output
      - 5.4
-     - 4.9
+     - 4.3
    * - ``apb_pslverr``
      - output
      - 49.1
-     - 4.9
+     - 3.5
    * - ``clk``
      - input
      - 239.3
-     - 225.9
+     - 241.3
    * - ``pclk``
      - input
      - 60.7
-     - 71.0
+     - 53.9
    * - ``rst_n``
      - input
      - 33.3
-     - 10.9
+     - 5.6
    * - ``presetn``
      - input
      - 45.5
-     - 21.7
+     - 5.2
    * - ``scan_en``
      - input
      - 24.4
-     - 3.0
+     - 4.0
    * - ``test_mode``
      - input
      - 30.6
-     - 9.7
+     - 9.8
    * - ``scan_in``
      - input
      - 2.7 to 6.9
-     - 3.1 to 11.0
+     - 2.7 to 6.0
    * - ``scan_out``
      - output
      - 1.4 to 5.1
-     - 1.4 to 2.9
+     - 1.4 to 4.0
 
-``readout_tready``, ``presetn``, ``rst_n`` and ``test_mode`` keep more than the others, because their buffers are sized for the long wires inside. The clock pins load the chip much as before (see Clocks).
+``readout_tready`` and ``test_mode`` keep more than the others, because their buffers are sized for the long wires inside. The clock pins load the chip much as before (see Clocks).
 
 Supply
 ------
 
 The block's supply pins are its TopMetal1 straps. They are vertical and run the full core height, and the Metal1 rails of the cells reach them by via stacks. Over the macro stack, Metal5 straps join the macros' Metal4 supply pins to TopMetal1. The block has no TopMetal2 and no ring.
 
-.. list-table:: Supply pins (runs route-7, route-14, route-22 and route-26)
+.. list-table:: Supply pins (runs route-7, route-14, route-22, route-26 and route-29)
    :header-rows: 1
 
    * - Item
@@ -281,23 +281,23 @@ The block's supply pins are its TopMetal1 straps. They are vertical and run the 
 
 The chip feeds the straps from horizontal TopMetal2 lines that cross every strap of their net and drop onto it with TopVia2, at most 150 um apart for each net. Because the pin covers the whole strap, the feeds can fall anywhere along it.
 
-.. list-table:: Current and static drop at the workload (run route-26)
+.. list-table:: Current and static drop at the workload (run route-29, the two drops along a strap from run route-26)
    :header-rows: 1
 
    * - Item
      - Figure
    * - power at the workload, typical corner (estimate)
-     - 47.3 mW
+     - 47.1 mW
    * - current per rail, power / 1.2 V (estimate)
-     - 39.4 mA into ``VDD`` and out of ``VSS``
+     - 39.2 mA into ``VDD`` and out of ``VSS``
    * - current per strap, on average
      - 1.9 mA, against 60 mA allowed by TopMetal1's DC limit
    * - four instances
-     - 189 mW, 158 mA per rail
+     - 188 mW, 157 mA per rail
    * - static IR drop in the block, worst rail (estimate)
-     - 0.071% (0.857 mV)
+     - 0.055% (0.663 mV)
    * - left to the chip of the 3% limit
-     - 2.93% (35.1 mV)
+     - 2.94% (35.3 mV)
    * - drop along a strap fed every 150 um (estimate)
      - under 0.02 mV
    * - drop along a strap fed only at its two ends (estimate)
@@ -312,7 +312,7 @@ Clocks
 
 ``clk`` and ``pclk`` are asynchronous to each other, and each has its own tree inside the block. ``clk`` reaches the core registers and the eight SRAM clock pins through the clock gates, and ``pclk`` reaches the registers of the APB slave.
 
-.. list-table:: Clock insertion and skew (run route-26)
+.. list-table:: Clock insertion and skew (run route-29, insertion and skew at the typical and fast corners and of ``pclk`` from run route-26)
    :header-rows: 1
 
    * - Clock, corner
@@ -321,39 +321,39 @@ Clocks
      - Mean arrival at the registers
      - Port registers from the mean
    * - ``clk``, slow
-     - 2.451 ns
-     - 0.421 ns
-     - 2.225 ns
-     - 0.243 ns
+     - 2.547 ns
+     - 0.465 ns
+     - 2.222 ns
+     - 0.211 ns
    * - ``clk``, typical
      - 1.684 ns
      - 0.370 ns
-     - 1.429 ns
-     - 0.178 ns
+     - 1.417 ns
+     - 0.136 ns
    * - ``clk``, fast
      - 1.255 ns
      - 0.341 ns
-     - 0.982 ns
-     - 0.148 ns
+     - 0.967 ns
+     - 0.086 ns
    * - ``pclk``, slow
      - 0.563 ns
      - 0.019 ns
-     - 0.539 ns
-     - 0.011 ns
+     - 0.514 ns
+     - 0.010 ns
    * - ``pclk``, typical
      - 0.369 ns
      - 0.017 ns
-     - 0.343 ns
-     - 0.008 ns
+     - 0.329 ns
+     - 0.007 ns
    * - ``pclk``, fast
      - 0.253 ns
      - 0.017 ns
-     - 0.228 ns
-     - 0.008 ns
+     - 0.220 ns
+     - 0.006 ns
 
 Insertion and skew come from the project's clock-tree check, which takes the late rise arrival at every sink with the 5% derate, on its own extraction with the platform's rules. Its limits are 2.7 ns and 0.6 ns at the slow corner. The mean arrival and the spread of the port registers about it are the sign-off command's, on its extraction at each corner. Modes ``func`` and ``shift`` give the same arrivals.
 
-.. list-table:: Clock pins (run route-26)
+.. list-table:: Clock pins (run route-29)
    :header-rows: 1
 
    * - Pin
@@ -361,24 +361,24 @@ Insertion and skew come from the project's clock-tree check, which takes the lat
      - Load on the chip's driver at the slow corner
      - Driver in the constraints
    * - ``clk``
-     - 5,634, eight of them SRAM clock pins, behind 36 clock gates
-     - 0.23 pF (two ``sg13g2_buf_16`` inputs, one ``sg13g2_buf_2`` input and 191 fF of wire)
+     - 5,635, eight of them SRAM clock pins, behind 36 clock gates
+     - 0.24 pF (two ``sg13g2_buf_16`` inputs, one ``sg13g2_buf_2`` input, four antenna diodes and 202 fF of wire)
      - ``sg13g2_buf_8``
    * - ``pclk``
-     - 81
-     - 0.071 pF (one ``sg13g2_buf_16`` input and 55 fF of wire)
+     - 83
+     - 0.054 pF (one ``sg13g2_buf_16`` input and 38 fF of wire)
      - ``sg13g2_buf_8``
 
 The loads are those of the sign-off extraction at the slow corner, read with OpenSTA's ``report_net`` on its SPEF, whose capacitance carries the factor of 1.12.
 
 The block's port delays count from the mean arrival of the clock at its own registers, not from the clock pin. The constraints take the reference from the sign-off command's ``at_mean_arrival``. At each corner, it averages the midpoint of the early and late arrival over every register of the clock, leaving out clock gates and macros. Each port delay then refers to the clock pin of the register nearest that mean.
 
-For the chip this means that a register on the chip's side of an interface must be clocked when the block's registers are, at the block's mean arrival. The chip's tree must therefore reach the block's clock pin earlier than its own interface registers by the mean arrival above (``clk``: 2.225 ns slow, 1.429 ns typical, 0.982 ns fast). Any difference comes out of the port budgets below:
+For the chip this means that a register on the chip's side of an interface must be clocked when the block's registers are, at the block's mean arrival. The chip's tree must therefore reach the block's clock pin earlier than its own interface registers by the mean arrival above (``clk``: 2.222 ns slow, 1.417 ns typical, 0.967 ns fast). Any difference comes out of the port budgets below:
 
 - A chip register that launches into the block and is clocked late loses setup in the block. Clocked early, it loses hold in the block. The inputs' hold assumes that data changes no earlier than the mean arrival (minimum input delay 0), and it has little to spare at the fast corner (see Port budgets).
 - A chip register that captures from the block and is clocked early loses setup on the chip's side.
 
-The Liberty views carry the insertion as the clock-tree path of ``clk`` and ``pclk``, so a chip tree builder that reads macro insertion from Liberty can balance the block's pin against its own registers. The block's mean arrival shrinks by 1.24 ns from the slow to the fast corner, which a chip tree of other cells will not follow exactly. The chip should balance at the slow corner and check hold at the fast corner.
+The Liberty views carry the insertion as the clock-tree path of ``clk`` and ``pclk``, so a chip tree builder that reads macro insertion from Liberty can balance the block's pin against its own registers. The block's mean arrival shrinks by 1.25 ns from the slow to the fast corner, which a chip tree of other cells will not follow exactly. The chip should balance at the slow corner and check hold at the fast corner.
 
 Resets
 ------
@@ -416,7 +416,7 @@ Test
 
 Every flop is a scan flop, on eight chains. Chains 0 to 6 hold the ``clk`` domain and chain 7 the ``pclk`` domain, and no chain crosses from one domain to the other. Each scan port has its own buffer next to the pin.
 
-.. list-table:: Scan chains (runs route-7, route-14, route-22 and route-26)
+.. list-table:: Scan chains (run route-29)
    :header-rows: 1
 
    * - Chain
@@ -438,7 +438,7 @@ Every flop is a scan flop, on eight chains. Chains 0 to 6 hold the ``clk`` domai
    * - 3
      - ``clk``
      - ``scan_in[3]`` to ``scan_out[3]``
-     - 803
+     - 804
    * - 4
      - ``clk``
      - ``scan_in[4]`` to ``scan_out[4]``
@@ -454,9 +454,9 @@ Every flop is a scan flop, on eight chains. Chains 0 to 6 hold the ``clk`` domai
    * - 7
      - ``pclk``
      - ``scan_in[7]`` to ``scan_out[7]``
-     - 81
+     - 83
 
-The 5,707 flops are the stitching report of route-26's placement, the 60 spare flops aside, and the project's scan shift simulation shifted a pattern through all eight chains of route-26's final netlist.
+The 5,710 flops are the stitching report of route-29's placement, the 60 spare flops aside, and the project's scan shift simulation shifted a pattern through all eight chains of route-29's final netlist.
 
 - ``scan_en`` high selects the scan path, holds the clock gates open and holds the SRAMs disabled, which keeps shift from writing the arrays.
 - ``test_mode`` high bypasses the two reset synchronizers.
@@ -468,7 +468,7 @@ Port budgets
 
 The budgets are the specification's targets for the chip's side of each interface, at the slow corner with 5% on-chip variation. Every delay counts from the mean clock arrival at the block's registers (see Clocks). Setup uncertainty is 0.3 ns on ``clk`` and 0.6 ns on ``pclk``, and hold uncertainty is 50 ps on both. The constraints drive every input but the clocks with an ``sg13g2_buf_4``, drive ``clk`` and ``pclk`` with an ``sg13g2_buf_8``, and load every output with 20 fF. A chip driver that is weaker, or a longer wire to the pin, must be timed with the views.
 
-.. list-table:: Port budgets in mode ``func``, with the worst port slack of run route-26 (setup at slow, hold at fast)
+.. list-table:: Port budgets in mode ``func``, with the worst port slack of run route-29 (setup at slow, hold at fast)
    :header-rows: 1
 
    * - Ports
@@ -481,65 +481,65 @@ The budgets are the specification's targets for the chip's side of each interfac
      - ``clk``
      - 3.9 ns, 0
      - 3.9 ns, 0
-     - 2.938 ns
-     - 0.153 ns
+     - 2.674 ns
+     - 0.086 ns
    * - ``meta_valid``, ``meta_data`` in, ``meta_ready`` out
      - ``clk``
      - 4.9 ns, 0
      - 4.9 ns, 0
-     - 2.417 ns
-     - 0.136 ns
+     - 2.643 ns
+     - 0.176 ns
    * - ``readout_tready`` in, ``readout_tvalid``, ``readout_tlast``, ``readout_tdata`` out
      - ``clk``
      - 4.4 ns, 0
      - 4.4 ns, 0
-     - 1.921 ns
-     - 0.147 ns
+     - 1.906 ns
+     - 0.205 ns
    * - APB
      - ``pclk``
      - 8.0 ns, 0
      - 8.0 ns, 0
-     - 8.149 ns
-     - 0.127 ns
+     - 7.541 ns
+     - 0.128 ns
    * - ``rst_n``
      - ``clk``
      - 3.883 ns (40%), 0
      -
-     - 2.060 ns
-     - 0.284 ns
+     - 2.308 ns
+     - 0.217 ns
    * - ``presetn``
      - ``pclk``
      - 8.0 ns (40%), 0
      -
-     - 0.483 ns
-     - 0.159 ns
+     - 10.678 ns
+     - 0.131 ns
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk``
      - 3.883 ns (40%), 0
      - 3.883 ns (40%), 0
-     - 3.722 ns
-     - 0.142 ns
+     - 3.640 ns
+     - 0.224 ns
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``pclk``
      - 8.0 ns (40%), 0
      - 8.0 ns (40%), 0
-     - 10.389 ns
-     - 0.120 ns
+     - 10.293 ns
+     - 0.101 ns
 
 In mode ``shift`` every port has 40% of the 40 ns period (16 ns) as its maximum delay and 0 as its minimum, against ``clk`` for the core ports and chain 0 to 6, and against ``pclk`` for the APB ports, ``presetn`` and chain 7. Six APB inputs are never read and carry no timing: ``apb_paddr[1:0]`` and ``apb_pwdata[31:26]``.
 
-The tightest budget is the release of ``presetn``, which reaches the ``clk`` side of the handshake's reset synchronizer. It must arrive within 8 ns of the ``pclk`` mean arrival, with 0.483 ns to spare at the slow corner (route-26), the block's worst setup path. Hold at the inputs is small at the fast corner on all interfaces. The chip must not clock a register that launches into the block ahead of the block's mean arrival.
+The tightest budget is ``readout_tready``, which reaches the readout data registers (``u_readout_sequencer.readout_tdata``). It must arrive within 4.4 ns of the ``clk`` mean arrival, with 1.906 ns to spare at the slow corner (route-29). Hold at the inputs is small at the fast corner on all interfaces. The chip must not clock a register that launches into the block ahead of the block's mean arrival.
 
 Power
 -----
 
-.. list-table:: Power at the workload (run route-26)
+.. list-table:: Power at the workload (run route-29)
    :header-rows: 1
 
    * - Item
      - Figure
    * - total, typical corner, mode ``func`` (estimate)
-     - 47.3 mW (SRAM macros 25.9 mW, flops 10.5 mW, clock tree 6.9 mW, other logic 4.0 mW)
+     - 47.1 mW (SRAM macros 25.9 mW, flops 10.5 mW, clock tree 6.8 mW, other logic 4.0 mW)
    * - activity
      - the bench's workload run: 120 shots back to back at ROI 128, then a readout, with ``clk`` at 9.708 ns and ``pclk`` at 20 ns
 
@@ -548,11 +548,11 @@ The activity comes from a simulation without cell delays, so glitch power is lef
 What was checked and what was not
 ---------------------------------
 
-The sign-off command passed every check on route-26, ``make signoff`` from a clean checkout of the release: the bench on RTL and netlists, equivalence, clock-domain crossings, setup and hold in both modes at the three corners with extracted parasitics and 5% OCV, the port budgets and the skew at the port registers, slew, capacitance and fanout, placement, routing, antennas, the power grid and static IR drop, DRC with the kit's deck (no marker) and LVS. ``signoff run --release`` on the same build passed as well. The project's own checks passed the scan shift through all eight chains, the four-state reset simulation, the clock tree, the absence of TopMetal2 and the DC current density of every supply segment, and ``make views`` built and read back every view. The design is not signed off as a whole, because one of the project's flow results, on the accuracy of the flow's own wire model, is still missed. It does not touch the layout or the views.
+The sign-off command passed every check on route-29, ``make signoff`` from a clean checkout of the release: the bench on RTL and netlists, equivalence, clock-domain crossings, setup and hold in both modes at the three corners with extracted parasitics and 5% OCV, the port budgets and the skew at the port registers, slew, capacitance and fanout, placement, routing, antennas, the power grid and static IR drop, DRC with the kit's deck (no marker) and LVS. ``signoff run --release`` on the same build passed as well. The project's own checks passed the scan shift through all eight chains, the four-state reset simulation, the clock tree, the absence of TopMetal2 and the DC current density of every supply segment, and ``make views`` built and read back every view. The design is not signed off as a whole, because one of the project's flow results, on the accuracy of the flow's own wire model, is still missed. It does not touch the layout or the views.
 
 Not checked, or resting on models:
 
-- The equivalence check proves all compare points but one, ``u_delay_correction.stage3_edge_slope_high[32]``, which rests on 20,000 random cycles.
+- The equivalence check proves every compare point, but only with ``scan_en`` and ``test_mode`` low, and it does not compare the eight ``scan_out`` outputs.
 - Every figure that rests on the SRAMs is an estimate. The kit's SRAM Liberty and LEF are abstracts, and its fast SRAM model is at -55 C, not -40 C. This covers the read paths, the SRAM pins' hold, the power and the macros' share of the IR drop.
 - No chip-level timing was run, flat or with the Liberty views. ``make views`` times the views only in the block's own context, under its own port constraints.
 - The Liberty views are written for mode ``func`` only, one per corner. Mode ``shift`` is timed with the netlist, SPEF and standalone SDC.
