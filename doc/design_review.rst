@@ -352,7 +352,7 @@ Release 2.0 changes how the two resets reach the APB handshake, which is part of
    * - C5
      - ``rst_n`` held for 40 ns, the earlier minimum. The APB side raised a request while the core was in reset, refused it once it saw the reset, and the core, out of reset first, took the request up and wrote the register that the APB side had refused.
      - serious
-     - The minimum length of ``rst_n`` is two ``clk`` cycles and four ``pclk`` cycles (80 ns), so the APB side drops the request before the core leaves reset. The integration notes give the new lengths.
+     - The minimum length of ``rst_n`` is two ``clk`` cycles and four ``pclk`` cycles (80 ns), so the APB side drops the request before the core leaves reset while ``pclk`` runs (C10). The integration notes give the new lengths.
      - benches ``resets`` and ``reset_sweep`` at the new minimum; four-state check at 80 ns
    * - C6
      - A requester that ``presetn`` does not reset held a ``CTRL`` write through it. The transfer was performed, ``presetn`` cleared the APB side's record of its answer, and the held access phase was taken as a new transfer and performed again.
@@ -370,7 +370,12 @@ Release 2.0 changes how the two resets reach the APB handshake, which is part of
      - Corrected. The four-cycle minimum still covers it.
      - specification
    * - C9
-     - Besides the core's read data, two more places are reached by a reset between clock edges: the first stages of the synchronizers and the clock-gate latches through their ``!rst_n`` term. An ``rst_n`` pulse while ``pclk`` is stopped never shows in ``LINK_STATUS``.
+     - Besides the core's read data, two more places are reached by a reset between clock edges: the first stages of the synchronizers and the clock-gate latches through their ``!rst_n`` term.
      - note
-     - The specification and the interface say so. Each of those places is safe by construction (a synchronizer's first stage, a latch whose output only opens a gate).
-     - specification, interface
+     - The specification says so. Each of those places is safe by construction (a synchronizer's first stage, a latch whose output only opens a gate).
+     - specification
+   * - C10
+     - ``pclk`` stopped after a ``CTRL`` write abandoned by ``presetn``, with ``request`` still high, and ``rst_n`` pulsed for 95 ns. The APB side never saw the reset, and the core took the held request up again after it: ``ENABLE`` was set and a readout packet followed the reset marker. The same holds for a ``request`` flop that powers up high with ``pclk`` stopped.
+     - serious
+     - None in the design. ``pclk`` must run for at least four cycles while ``rst_n`` is low, at power-up too (interface, Resets).
+     - not in the bench, which runs ``pclk`` throughout; a stand-alone simulation of the block's RTL repeated the write with ``pclk`` stopped and not with it running

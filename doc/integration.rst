@@ -405,7 +405,7 @@ Both resets are active low. Each is asserted asynchronously in its own clock dom
      - nothing
      - 80 ns at the functional clocks, 160 ns in scan shift
 
-The minimum length of ``rst_n`` is two ``clk`` cycles and four ``pclk`` cycles: the APB side must see the reset and drop a pending request before the core leaves reset. That of ``presetn`` is two ``pclk`` cycles. ``pclk`` must run while ``rst_n`` is low if an APB transfer is in flight. While ``rst_n`` is low, ``spec_tready``, ``meta_ready`` and ``readout_tvalid`` are low, and while ``presetn`` is low, ``apb_pready`` is low. ``presetn`` must reset the APB requester as well, as the AMBA APB protocol has it. At power-up both resets are asserted.
+The minimum length of ``rst_n`` is two ``clk`` cycles and four ``pclk`` cycles: the APB side must see the reset and drop a pending request before the core leaves reset. That of ``presetn`` is two ``pclk`` cycles. ``pclk`` must run for at least four cycles while ``rst_n`` is low, at power-up too. While ``rst_n`` is low, ``spec_tready``, ``meta_ready`` and ``readout_tvalid`` are low, and while ``presetn`` is low, ``apb_pready`` is low. ``presetn`` must reset the APB requester as well, as the AMBA APB protocol has it. At power-up both resets are asserted for at least their minimum lengths, with both clocks running.
 
 After ``rst_n`` rises, the block zeroes every histogram entry (1,024 ``clk`` cycles), discards spectrum beats up to and including the first ``spec_tlast``, and sends one reset marker beat on the readout before any other beat. The marker has ``readout_tlast`` high and ``readout_tdata`` equal to ``{6'd63, 58'd0}``. The receiver must discard the packet that the marker ends, because it may hold the beats of a packet that the reset cut short.
 

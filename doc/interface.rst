@@ -6,7 +6,7 @@ The spectrum accumulator takes one metadata word and one spectrum frame per FEL 
 Ports
 -----
 
-All ports are synchronous to ``clk`` except the APB ports, which are synchronous to ``pclk``, and the two resets. Either clock may run at any frequency up to its rated one, at any ratio and phase to the other. ``pclk`` may stop between APB transfers, and an ``rst_n`` pulse while it is stopped does not show in ``LINK_STATUS``.
+All ports are synchronous to ``clk`` except the APB ports, which are synchronous to ``pclk``, and the two resets. Either clock may run at any frequency up to its rated one, at any ratio and phase to the other. ``pclk`` may stop between APB transfers, but must run for at least four cycles while ``rst_n`` is low (Resets).
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +404,7 @@ Resets
    * - ``rst_n`` alone
      - every core register (configuration to reset values, counters, status including ``DROPPED``), the pipelines, the histograms (by the clear that follows), the readout, the core side of the handshake
      - the APB side: ``ID`` and ``LINK_STATUS`` answer, core registers answer with ``apb_pslverr``
-     - two ``clk`` cycles and four ``pclk`` cycles
+     - two ``clk`` cycles and four ``pclk`` cycles, with both clocks running
    * - ``presetn`` alone
      - the APB side; a transfer in flight is abandoned
      - accumulation, the readout, configuration, counters, ``STATUS.DROPPED`` and a core access already passed to the core
@@ -412,9 +412,9 @@ Resets
    * - both
      - everything
      - nothing
-     - two ``clk`` cycles and four ``pclk`` cycles
+     - two ``clk`` cycles and four ``pclk`` cycles, with both clocks running
 
-Each reset acts at once when asserted in its own clock domain, ``rst_n`` in ``clk`` and ``presetn`` in ``pclk``, and is released there by a two-stage synchronizer. ``presetn`` never reaches the ``clk`` domain. The APB side sees ``rst_n`` through a two-stage synchronizer, two to three ``pclk`` rising edges after it falls or rises, and drops a pending core access then. The minimum length of ``rst_n`` lets that happen before the core leaves reset; at the functional clocks it is 80 ns, and in scan shift 160 ns. The minimum length of ``presetn`` is 40 ns, and 80 ns in scan shift. While ``rst_n`` acts, ``spec_tready``, ``meta_ready`` and ``readout_tvalid`` are low, and while ``presetn`` acts, ``apb_pready`` is low, so no port accepts a transfer while the logic behind it is in reset. At power-up both resets are asserted.
+Each reset acts at once when asserted in its own clock domain, ``rst_n`` in ``clk`` and ``presetn`` in ``pclk``, and is released there by a two-stage synchronizer. ``presetn`` never reaches the ``clk`` domain. The APB side sees ``rst_n`` through a two-stage synchronizer, two to three ``pclk`` rising edges after it falls or rises, and drops a pending core access then. The minimum length of ``rst_n`` lets that happen before the core leaves reset, so ``pclk`` must run for at least four cycles while ``rst_n`` is low; at the functional clocks it is 80 ns, and in scan shift 160 ns. The minimum length of ``presetn`` is 40 ns, and 80 ns in scan shift. While ``rst_n`` acts, ``spec_tready``, ``meta_ready`` and ``readout_tvalid`` are low, and while ``presetn`` acts, ``apb_pready`` is low, so no port accepts a transfer while the logic behind it is in reset. At power-up both resets are asserted for at least their minimum lengths, with both clocks running.
 
 - A core write in flight when ``presetn`` falls is either done in full or not at all. Once passed to the core it is done in full, because the held address and data have no reset and the handshake finishes in both domains.
 - An access to a core register in flight when ``rst_n`` falls ends with ``apb_pslverr`` and read data 0, or, where the core answered it before the reset, with that answer. A read therefore either returns the register's value or ends with ``apb_pslverr``.
