@@ -375,7 +375,7 @@ Release 2.0 changes how the two resets reach the APB handshake, which is part of
      - The specification says so. Each of those places is safe by construction (a synchronizer's first stage, a latch whose output only opens a gate).
      - specification
    * - C10
-     - ``pclk`` stopped after a ``CTRL`` write abandoned by ``presetn``, with ``request`` still high, and ``rst_n`` pulsed for 95 ns. The APB side never saw the reset, and the core took the held request up again after it: ``ENABLE`` was set and a readout packet followed the reset marker. The same holds for a ``request`` flop that powers up high with ``pclk`` stopped.
+     - ``pclk`` stopped after a ``CTRL`` write abandoned by ``presetn``, with ``request`` still high, and ``rst_n`` pulsed for 95 ns. The APB side never saw the reset, and the core took the held request up again after it: ``ENABLE`` was set and a readout packet followed the reset marker. From the RTL, not simulated, the same holds for a ``request`` flop that powers up high with ``pclk`` stopped.
      - serious
      - None in the design. ``pclk`` must run for at least four cycles while ``rst_n`` is low, at power-up too (interface, Resets).
      - not in the bench, which runs ``pclk`` throughout; a stand-alone simulation of the block's RTL repeated the write with ``pclk`` stopped and not with it running
